@@ -49,6 +49,7 @@ PART_VIEW_FLOW = $(PART_FLOW) run RUN_SCRIPT=flow/rme_part/abstract.tcl ABSTRACT
 part-abstract: part-final
 	$(PART_VIEW_FLOW) ABSTRACT_CORNER=slow RUN_LOG_NAME_STEM=abstract_slow
 	$(PART_VIEW_FLOW) ABSTRACT_CORNER=fast RUN_LOG_NAME_STEM=abstract_fast
+	$(PART_VIEW_FLOW) ABSTRACT_CORNER=typ RUN_LOG_NAME_STEM=abstract_typ
 
 # Placed partition against its floorplan and scan targets
 part-check: part-place
@@ -88,7 +89,9 @@ part-clean:
 # Top level
 -include flow/rme_top/rme_top.mk
 
-# Own checks, pictures and CI
+# Own checks, pictures, whole sign-off and CI
 -include flow/checks.mk
+include flow/hier.mk
 include flow/images.mk
+include flow/signoff.mk
 include ci.mk

@@ -12,10 +12,10 @@ ci: ci-model ci-function ci-layout ci-early
 ci-model:
 	python3 model/test_model.py
 
-# Bench and mutants at both levels
+# Bench, coverage and mutants at both levels
 ci-function:
-	signoff run signoff/rme_part.toml --only lock,design,bench,mutants --out $(CI_OUT)/rme_part.function -j $(SIGNOFF_CORES)
-	signoff run signoff/rme_top.toml --only lock,design,bench,mutants --out $(CI_OUT)/rme_top.function -j $(SIGNOFF_CORES)
+	signoff run signoff/rme_part.toml --only lock,design,bench,coverage,mutants --out $(CI_OUT)/rme_part.function -j $(SIGNOFF_CORES)
+	signoff run signoff/rme_top.toml --only lock,design,bench,coverage,mutants --out $(CI_OUT)/rme_top.function -j $(SIGNOFF_CORES)
 
 # Partition through placement, held to its floorplan, scan and supply rules
 ci-layout: part-check part-check-fault part-check-supply part-check-supply-fault

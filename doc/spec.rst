@@ -327,17 +327,25 @@ and their bitmaps meet at one AND. Over a partition the top has only M7, which
 runs north to south, so east-west traffic cannot cross a partition. The top
 therefore has two regions.
 
-* A west column holds the port registers against the west edge, the priority
-  encoder, the action SRAM, the counter register files, the event logic's
-  west end and the AXI slave at its north end.
+* A west column holds the port registers against the west edge, the action
+  SRAM, the counter register files, the event logic's west end and the AXI
+  slave at its north end.
 * A spine along the north edge runs over all four partitions. It carries the
-  keys and the access bus east and the bitmaps west as an AND chain. The event
+  keys and the access bus east and the bitmaps west as an AND chain, which
+  ends at the AND register and the priority encoder over the western half of
+  P0. Only the encoded rule then turns the corner into the column. The event
   FIFO is placed by the placer near its candidates in the spine, and its head
   register drives the east pins across the rest of the spine within the
   330 ps budget (191 ps of slack in run T2).
 
-The partitions are placed P0 next to the west column and P3 at the east end,
-all in orientation R0, with plain channels of 10 um. All partition pins are
+The encoder first stood in the column's north-east corner, where the whole
+240-bit AND result had to turn from the spine into the column. Global routing
+overflowed there by 3,874 in run T3 and by 1,285 in run T4's first placement,
+and by 13 once the encoder stood over P0 (run T4).
+
+The partitions are placed P0 a channel away from the west column and P3 at
+the east end, all in orientation R0, with plain channels of 10 um between
+the column and P0 and between the partitions. All partition pins are
 on its north edge, facing the spine. Inside a partition the two bitmap SRAMs
 stand against its west and east edges in the southern part with their pins
 facing inward, the leaf register file sits between them and the flop levels,
@@ -365,15 +373,16 @@ and the node flops and output registers are near the north edge.
      - about 500 signals at about 29 tracks per um on M4 and M6
    * - west column width
      - 45.79 um
-     - port registers, encoder, action SRAM (8.93 x 42 um), four counter
-       files (8.36 x 33.6 um) in two columns, AXI slave
+     - port registers, action SRAM (8.93 x 42 um), four counter files
+       (8.36 x 33.6 um) in two columns, AXI slave
    * - channels
-     - 10.26 um, at a partition pitch of 86.40 um
-     - run T2
+     - 10.15 um between the column and P0, 10.37 um between partitions at
+       a partition pitch of 86.40 um
+     - run T4
    * - die
-     - 409.05 um by 163.62 um, 2.50 to 1, with 25.76 um of slack at the east
+     - 409.05 um by 163.62 um, 2.50 to 1, with 15.71 um of slack at the east
        end of the spine
-     - run T2
+     - run T4
 
 The port budgets of the west edge leave about 268 ps between a pin and its
 register after the setup uncertainty, so no logic stands between them, the
@@ -390,14 +399,32 @@ the east end of the spine. West, north and south pins all sit in the western
 Clocks in the layout
 --------------------
 
-The ``clk`` pin sits on the north edge near the middle of the spine. The top's
-tree drives the west column, the spine and the four partition clock pins, and
-it reaches each partition pin early by the partition's own insertion delay,
-so that the flops of both levels meet within 30 ps. SRAM clock pins are taken
-off the macro tree and hung on the register tree. ``cfg_clk`` has a small
-tree over the AXI slave, balanced to ``clk`` at the bridge registers. Clock
-gates, behind one wrapper, gate the node words of each partition one word at
-a time, the counter forwarding registers and the AXI register groups.
+The ``clk`` pin sits on the north edge near the middle of the spine. A
+BUFx24 under the pin feeds two things: the register tree, which the tree
+builder makes for the top's registers alone, and a trunk of our own to the
+four partition clock pins (a root buffer, a branch buffer between each pair of
+partitions and a last buffer over each pin). The last buffers are sized so
+that each pin sees the register tree's mean arrival less the partition's own
+insertion delay (the middle of its view's shortest and longest clock path),
+so that the flops of both levels meet within 30 ps. Where the trunk cannot be
+that early, BUFx4 stages at the register tree's root delay the whole tree
+alike. The tree builder's macro tree gave the register tree 175 ps of delay
+buffers in run T3, which this layout avoids.
+
+The tree builder's branch points fall over the partitions, where no cell can
+stand, and legalizing moved one of them to the column's south end. After the
+tree is built, each buffer of the register tree is therefore moved to the
+median of its driver and its loads, which took the register spread from 220
+to 133 ps before repair in run T4. SRAM clock pins are taken off before the
+tree is built and each hung on the nearest free leaf of the register tree.
+
+``cfg_clk`` has a small tree over the AXI slave. BUFx2 stages after its pin
+bring its mean arrival to the ``clk`` mean, so the bridge registers of both
+clocks meet. Port registers whose leaf is more than 20 ps from their clock's
+mean are fed from further up their branch when late and from BUFx2 stages
+when early, on a leaf of their own where their leaf also drives other branches.
+Clock gates, behind one wrapper, gate the node words of each partition one word
+at a time, the counter forwarding registers and the AXI register groups.
 
 Power
 -----

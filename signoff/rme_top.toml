@@ -1,5 +1,5 @@
 # Top level with four placed partitions
-include = "signoff/rme_top.limits.toml"
+include = ["signoff/rme_top.limits.toml", "signoff/rme_top.bumps.toml"]
 design = "designs/rme_top.json"
 patience = 4
 related_clocks = [["clk", "cfg_clk"]]
@@ -25,7 +25,7 @@ sdc = ["constraints/rme_top/shift.sdc"]
 name = "rme_part"
 lef = "$part_views/rme_part.lef"
 gds = "build/rme_part/results/asap7/rme_part/base/6_final.gds"
-lib = { slow = "$part_views/rme_part_slow.lib", fast = "$part_views/rme_part_fast.lib" }
+lib = { slow = "$part_views/rme_part_slow.lib", typical = "$part_views/rme_part_typ.lib", fast = "$part_views/rme_part_fast.lib" }
 
 [[macro]]
 name = "fakeram_256x128"

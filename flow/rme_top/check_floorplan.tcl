@@ -67,8 +67,8 @@ if { $aspect < 2.3 || $aspect > 2.7 } {
 }
 
 # Partitions
-# One row along the south edge, P0 against the column, channels of 10 to
-# 12 um, at least 10 um east of P3 and about 22 um of spine above.
+# One row along the south edge, channels of 10 to 12 um west of each
+# partition, at least 10 um east of P3 and about 22 um of spine above.
 set partitions [instances_of rme_part]
 if { [llength $partitions] != 4 } {
   miss "[llength $partitions] partitions, not 4"
@@ -92,10 +92,23 @@ foreach inst $partitions {
 }
 set p0 [[lindex $partitions 0] getBBox]
 set p3 [[lindex $partitions 3] getBBox]
+
+# The column ends where its rows beside P0 end.
+set column_x1 [$core xMin]
+foreach row [$block getRows] {
+  set box [$row getBBox]
+  if { [$box xMax] <= [$p0 xMin] && [$box yMin] < [$p0 yMax] && [$box xMax] > $column_x1 } {
+    set column_x1 [$box xMax]
+  }
+}
+set channel [expr { [$p0 xMin] - $column_x1 }]
+if { $channel < [ord::microns_to_dbu 10] || $channel > [ord::microns_to_dbu 12] } {
+  miss "channel of [um $channel] um between the column and [[lindex $partitions 0] getName]"
+}
 set east_slack [expr { [$core xMax] - [$p3 xMax] }]
 set spine [expr { [$core yMax] - [$p0 yMax] }]
-puts "Column [um [expr { [$p0 xMin] - [$core xMin] }]] um, spine [um $spine] um,\
-  east slack [um $east_slack] um"
+puts "Column [um [expr { $column_x1 - [$core xMin] }]] um, channel [um $channel] um,\
+  spine [um $spine] um, east slack [um $east_slack] um"
 if { $east_slack < [ord::microns_to_dbu 10] } {
   miss "only [um $east_slack] um east of P3"
 }
@@ -266,11 +279,12 @@ if { $outside > 0 } {
   miss "$outside AXI slave registers lie outside the column's north end"
 }
 
-# AND register and priority encoder in the column
+# AND register and priority encoder in the spine over P0
 foreach inst [$block getInsts] {
+  set box [$inst getBBox]
   if { ([string match combined_q* [$inst getName]] || [string match u_priority.* [$inst getName]]) \
-    && [[$inst getBBox] xMax] > [$p0 xMin] } {
-    miss "[$inst getName] is not in the west column"
+    && ([$box xMin] < [$p0 xMin] || [$box xMax] > [$p0 xMax] || [$box yMin] < [$p0 yMax]) } {
+    miss "[$inst getName] is not in the spine over [[lindex $partitions 0] getName]"
   }
 }
 

@@ -50,6 +50,8 @@ export GDS_ALLOW_EMPTY = fake.*
 export CORNERS = slow fast
 export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(MACRO_LIBS) $(PART_SLOW_LIB)
 export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(MACRO_LIBS) $(PART_FAST_LIB)
+# The typical corner serves only the hand-off views.
+export TYP_LIB_FILES = $(TC_NLDM_LIB_FILES) $(MACRO_LIBS) $(PART_VIEWS)/rme_part_typ.lib
 
 # Synthesis
 # The stock adder map and ABC's intermediate pass give slow arithmetic on

@@ -56,35 +56,15 @@ if {[llength $port_registers]} {
 # Partition clock pins
 # A partition's flops see the pin's arrival plus its own insertion delay,
 # taken here as the middle of its view's shortest and longest clock path.
-set insertion ""
-foreach lib $::env([string toupper $report_corner]_LIB_FILES) {
-  if {[string match *rme_part* [file tail $lib]]} {
-    set source [open $lib]
-    set text [read $source]
-    close $source
-    set paths {}
-    foreach kind {min max} {
-      set pattern [format {timing_type : %s_clock_tree_path;\s*cell_rise\(scalar\)\s*\{\s*values\("([0-9.]+)"\)} $kind]
-      if {[regexp $pattern $text -> value]} {
-        lappend paths $value
-      }
-    }
-    if {[llength $paths] == 2} {
-      set insertion [expr {([lindex $paths 0] + [lindex $paths 1]) / 2.0}]
-      puts [format "Partition insertion delay at %s: %.1f to %.1f ps, middle %.1f ps" \
-        $report_corner {*}$paths $insertion]
-    }
-  }
-}
+source flow/scripts/top_clock_procs.tcl
+lassign [partition_insertion $report_corner] shortest longest insertion
+puts [format "Partition insertion delay at %s: %.1f to %.1f ps, middle %.1f ps" \
+  $report_corner $shortest $longest $insertion]
 foreach inst [get_cells -filter "ref_name == rme_part" *] {
   set pin [get_pins -of_objects $inst -filter "is_clock==1"]
   set arrival [get_property $pin arrival_max_rise]
-  if {$insertion ne ""} {
-    puts [format "  %-20s pin %6.1f ps, flops %6.1f ps, %+6.1f ps from the clk mean" [get_full_name $pin] \
-      $arrival [expr {$arrival + $insertion}] [expr {$arrival + $insertion - $clk_mean}]]
-  } else {
-    puts [format "  %-20s pin %6.1f ps" [get_full_name $pin] $arrival]
-  }
+  puts [format "  %-20s pin %6.1f ps, flops %6.1f ps, %+6.1f ps from the clk mean" [get_full_name $pin] \
+    $arrival [expr {$arrival + $insertion}] [expr {$arrival + $insertion - $clk_mean}]]
 }
 report_clock_skew -setup -digits 1
 report_clock_skew -hold -digits 1

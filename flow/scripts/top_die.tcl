@@ -36,7 +36,8 @@ set part_pitch [snap_up [expr { $part_width + $::env(TOP_CHANNEL_WIDTH) }] 0.432
 # the estimate leaves the difference as more slack at the east end.
 set margin 1.08
 set core_height [snap_up [expr { $part_height + $::env(TOP_SPINE_HEIGHT) }] $row_height]
-set core_width [expr { $column_width + 3 * $part_pitch + $part_width + $::env(TOP_EAST_SLACK) }]
+set core_width [expr { $column_width + $::env(TOP_CHANNEL_WIDTH) + 3 * $part_pitch + $part_width \
+  + $::env(TOP_EAST_SLACK) }]
 set core_width [expr { max($core_width, \
   $::env(TOP_ASPECT_RATIO) * ($core_height + 2 * $margin) - 2 * $margin) }]
 set core_width [snap_up $core_width $site_width]

@@ -42,7 +42,8 @@ proc snap_down { value grid } {
 }
 
 # Partitions
-# P0 to P3 stand in one row along the south edge, P0 against the column.
+# P0 to P3 stand in one row along the south edge, P0 a channel away from the
+# column, so that the column's traffic can turn into the spine beside P0.
 set partitions [instances_of rme_part]
 if { [llength $partitions] != 4 } {
   error "expected four rme_part instances, found [llength $partitions]"
@@ -53,7 +54,7 @@ set part_y1 [expr { $core_y0 + $part_height }]
 
 # Their origins sit on the 0.432 um grid counted from the die's origin, where
 # the partitions' own M5 tracks meet the top's.
-set part_x0 [expr { ceil($column_x1 / 0.432 - 1e-9) * 0.432 }]
+set part_x0 [expr { ceil(($column_x1 + $::env(TOP_CHANNEL_WIDTH)) / 0.432 - 1e-9) * 0.432 }]
 set index 0
 foreach inst $partitions {
   set x [expr { $part_x0 + $index * $::env(TOP_PART_PITCH) }]
@@ -67,8 +68,7 @@ puts [format "partitions from y %.3f to %.3f, %.3f um of slack east of P3" \
 # Column macros
 # Two macro columns face west, each behind a lane for the logic at its pins.
 # The counter files stand two by two in the south, the action SRAM above the
-# western pair, and the north end of the column is left to the AXI slave and
-# the encoder where the spine comes in.
+# western pair, and the north end of the column is left to the AXI slave.
 set regfiles [instances_of fakeregfile_128x64]
 set srams [instances_of fakeram7_256x34]
 if { [llength $regfiles] != 4 || [llength $srams] != 1 } {
@@ -203,11 +203,12 @@ set axi_x1 [expr { $east_x - $halo_x }]
 fence axi_slave $axi_x0 $north_y $axi_x1 $core_y1 [block_cells {u_cfg.*} {} $axi_ports $registers]
 
 # AND register and priority encoder
-# In the column's north-east corner, where the spine comes in. The AND gates
-# stay free, so that the placer spreads them along the spine and the spine
-# carries few bitmap buses at once.
-set encoder_x1 [expr { $column_x1 - $halo_x }]
-fence encoder $east_x $north_y $encoder_x1 $core_y1 [block_cells {u_priority.*} {combined_q*} {} $registers]
+# In the spine over the western half of P0, where the AND chain ends. Only
+# the encoded rule turns the corner into the column then, not the whole
+# bitmap, which overflowed that corner in runs T3 and T4. The AND gates stay
+# free, so that the placer spreads them along the spine.
+set encoder_x1 [expr { $part_x0 + $part_width / 2 }]
+fence encoder $part_x0 $part_y1 $encoder_x1 $core_y1 [block_cells {u_priority.*} {combined_q*} {} $registers]
 
 # Pins
 # Lookups enter beside the column's north end and results leave beside the
@@ -301,7 +302,7 @@ foreach name {M1 M2 M3 M4 M5 M6} {
 
 # Channels
 # The top's cells stay in the column and the spine, so the rows are cut
-# between the partitions and east of P3.
+# between the column and P0, between the partitions and east of P3.
 proc cut_channel_rows { block x0 x1 y0 y1 } {
   foreach row [$block getRows] {
     set box [$row getBBox]
@@ -329,6 +330,8 @@ proc cut_channel_rows { block x0 x1 y0 y1 } {
 }
 
 set part_y1_dbu [ord::microns_to_dbu $part_y1]
+cut_channel_rows $block [ord::microns_to_dbu $column_x1] [[[lindex $partitions 0] getBBox] xMin] \
+  [$core yMin] $part_y1_dbu
 for { set index 0 } { $index < 3 } { incr index } {
   set west [[lindex $partitions $index] getBBox]
   set east [[lindex $partitions [expr { $index + 1 }]] getBBox]

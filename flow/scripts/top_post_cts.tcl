@@ -39,8 +39,12 @@ foreach entry $::macro_clock_pins {
 
 # Constraints again
 # The constraints measure the mean clock arrival once the tree is built, so
-# we read them again here. ORFS has dropped SDC_FILE by now.
+# we read them again here, and once more after the clock edits below. ORFS
+# has dropped SDC_FILE by now.
 set ::clock_tree_built 1
+source $::env(FLOW_SDC_FILE)
+source flow/scripts/top_clock_balance.tcl
+detailed_placement
 source $::env(FLOW_SDC_FILE)
 estimate_parasitics -placement
 report_worst_slack -max

@@ -1,0 +1,110 @@
+# Flat timing and cross-level clock skew of both levels, included by the root Makefile
+
+FLOW_HOME ?= /opt/orfs/flow
+HIER_PLATFORM = $(FLOW_HOME)/platforms/asap7
+HIER_HOME ?= build/hier
+HIER_DEV ?= build/hier_dev
+HIER_STA = sta -no_init -no_splash -threads 4 -exit
+HIER_OPENROAD = openroad -no_init -no_splash -threads 4
+
+# Inputs
+# The sign-off runs of both levels by default. With FLAT_DEVELOPMENT=1 the
+# copies in build/hier_dev stand in, the top has no extracted parasitics and
+# the scripts report estimates that never pass.
+FLAT_DEVELOPMENT ?= 0
+ifeq ($(FLAT_DEVELOPMENT),1)
+FLAT_TOP_NETLIST ?= $(HIER_DEV)/rme_top_4_cts.v
+FLAT_PART_NETLIST ?= $(HIER_DEV)/rme_part_final.v
+FLAT_TOP_SPEF_SS ?= $(HIER_DEV)/rme_top_4_cts_estimate.spef
+FLAT_TOP_SPEF_FF ?= $(HIER_DEV)/rme_top_4_cts_estimate.spef
+FLAT_PART_SPEF_SS ?= $(HIER_DEV)/rme_part_SS.spef
+FLAT_PART_SPEF_FF ?= $(HIER_DEV)/rme_part_FF.spef
+else
+FLAT_TOP_NETLIST ?= build/signoff/rme_top/layout/final.v
+FLAT_PART_NETLIST ?= build/signoff/rme_part/layout/final.v
+FLAT_TOP_SPEF_SS ?= build/signoff/rme_top/parasitics/SS.spef
+FLAT_TOP_SPEF_FF ?= build/signoff/rme_top/parasitics/FF.spef
+FLAT_PART_SPEF_SS ?= build/signoff/rme_part/parasitics/SS.spef
+FLAT_PART_SPEF_FF ?= build/signoff/rme_part/parasitics/FF.spef
+endif
+FLAT_INPUTS = FLOW_HOME=$(FLOW_HOME) FLAT_DEVELOPMENT=$(FLAT_DEVELOPMENT) \
+	FLAT_TOP_NETLIST=$(FLAT_TOP_NETLIST) FLAT_PART_NETLIST=$(FLAT_PART_NETLIST) \
+	FLAT_TOP_SPEF_SS=$(FLAT_TOP_SPEF_SS) FLAT_TOP_SPEF_FF=$(FLAT_TOP_SPEF_FF) \
+	FLAT_PART_SPEF_SS=$(FLAT_PART_SPEF_SS) FLAT_PART_SPEF_FF=$(FLAT_PART_SPEF_FF)
+
+.PHONY: hier-dev-inputs flat-timing flat-timing-fault level-skew level-skew-fault
+
+# Development inputs
+# The top's netlist and a placement estimate of its parasitics, from the
+# database after the clock tree. Clock wires are estimated on M5 as in the flow.
+HIER_DEV_ODB ?= $(HIER_DEV)/rme_top_4_cts.odb
+hier-dev-inputs:
+	ODB=$(HIER_DEV_ODB) NETLIST=$(HIER_DEV)/rme_top_4_cts.v $(HIER_OPENROAD) -exit scripts/scan/write_netlist.tcl
+	printf '%s\n' \
+		'read_liberty $(HIER_PLATFORM)/lib/NLDM/asap7sc7p5t_INVBUF_LVT_SS_nldm_220122.lib.gz' \
+		'read_db $(HIER_DEV_ODB)' \
+		'source $(HIER_PLATFORM)/setRC.tcl' \
+		'set_wire_rc -clock -layer M5' \
+		'estimate_parasitics -placement -spef_file $(HIER_DEV)/rme_top_4_cts_estimate.spef' \
+		| $(HIER_OPENROAD)
+	test -s $(HIER_DEV)/rme_top_4_cts_estimate.spef
+
+# Flat timing
+# Both modes at both corners, one session each. Every session runs, and the
+# summary lines of all four follow.
+flat-timing:
+	mkdir -p $(HIER_HOME)
+	status=0; \
+	for mode in func shift; do \
+		for corner in SS FF; do \
+			$(FLAT_INPUTS) FLAT_MODE=$$mode FLAT_CORNER=$$corner $(HIER_STA) scripts/flat_timing.tcl \
+				>$(HIER_HOME)/flat_timing_$${mode}_$$corner.log 2>&1 || status=1; \
+		done; \
+	done; \
+	grep -h '^flat_timing' $(HIER_HOME)/flat_timing_*.log; \
+	exit $$status
+
+# A copy of a SPEF file with the capacitances of one net scaled:
+# $(call scale_net,NET,FACTOR,SPEF,COPY). The net is found through the name map.
+scale_net = id=$$(awk '$$1 ~ /^\*[0-9]+$$/ && $$2 == "$(1)" { print $$1; exit }' $(3)); \
+	test -n "$$id" && \
+	awk -v net="$$id" -v factor=$(2) '/^\*D_NET/ { inside = ($$2 == net) } \
+		/^\*CAP/ { capacitance = inside; print; next } /^\*(RES|END)/ { capacitance = 0 } \
+		capacitance && NF >= 3 { $$NF = $$NF * factor } { print }' $(3) >$(4)
+
+# The check has to fail on a copy of the partition's SS parasitics in which
+# one leaf net of the register tree has fifty times its capacitance. The
+# flops on that leaf are clocked late, and paths into them from their
+# neighbours in the partition fail hold.
+FAULT_LEAF_NET ?= clknet_leaf_58_clk_regs
+flat-timing-fault:
+	mkdir -p $(HIER_HOME)
+	$(call scale_net,$(FAULT_LEAF_NET),50,$(FLAT_PART_SPEF_SS),$(HIER_HOME)/rme_part_SS_slow_leaf.spef)
+	! $(FLAT_INPUTS) FLAT_PART_SPEF_SS=$(HIER_HOME)/rme_part_SS_slow_leaf.spef FLAT_MODE=func FLAT_CORNER=SS \
+		$(HIER_STA) scripts/flat_timing.tcl >$(HIER_HOME)/fault_flat_timing.log 2>&1
+	grep -h '^flat_timing' $(HIER_HOME)/fault_flat_timing.log
+	grep -q '^flat_timing func SS hold .* partition -' $(HIER_HOME)/fault_flat_timing.log
+
+# Clock skew across the levels
+# The functional mode at both corners, one session each.
+level-skew:
+	mkdir -p $(HIER_HOME)
+	status=0; \
+	for corner in SS FF; do \
+		$(FLAT_INPUTS) FLAT_CORNER=$$corner $(HIER_STA) scripts/level_skew.tcl \
+			>$(HIER_HOME)/level_skew_$$corner.log 2>&1 || status=1; \
+	done; \
+	grep -h '^level_clock_skew' $(HIER_HOME)/level_skew_*.log; \
+	exit $$status
+
+# The check has to fail on a copy of the partition's SS parasitics in which
+# the root net of the register tree has fifty times its capacitance. Every
+# partition copy's flops are then clocked late against the top's.
+FAULT_ROOT_NET ?= clknet_0_clk_regs
+level-skew-fault:
+	mkdir -p $(HIER_HOME)
+	$(call scale_net,$(FAULT_ROOT_NET),50,$(FLAT_PART_SPEF_SS),$(HIER_HOME)/rme_part_SS_slow_root.spef)
+	! $(FLAT_INPUTS) FLAT_PART_SPEF_SS=$(HIER_HOME)/rme_part_SS_slow_root.spef FLAT_CORNER=SS \
+		$(HIER_STA) scripts/level_skew.tcl >$(HIER_HOME)/fault_level_skew.log 2>&1
+	grep -h '^level_clock_skew' $(HIER_HOME)/fault_level_skew.log
+	grep -q '^level_clock_skew SS group u_part[0-3] .* offset 0\.[0-9]* ns limit .* FAIL' $(HIER_HOME)/fault_level_skew.log

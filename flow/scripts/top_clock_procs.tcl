@@ -1,0 +1,69 @@
+# Clock arrival and clock buffer helpers of the top's tree
+
+# Arrival of a clock at a pin and corner in ps, midway between early and late
+# The vertex's paths are read as they stand, so the property query first
+# brings arrivals up to date after an edit.
+proc clock_arrival_at {pin clock corner} {
+  get_property $pin arrival_max_rise
+  set times [::clock_arrival::at_vertex [lindex [$pin vertices] 0] rise]
+  if {![dict exists $times $clock $corner]} {
+    return ""
+  }
+  return [sta::time_sta_ui [dict get $times $clock $corner]]
+}
+
+# The middle of a partition view's shortest and longest clock path, in ps
+proc partition_insertion {corner} {
+  foreach lib $::env([string toupper $corner]_LIB_FILES) {
+    if {![string match *rme_part* [file tail $lib]]} {
+      continue
+    }
+    set source [open $lib]
+    set text [read $source]
+    close $source
+    set paths {}
+    foreach kind {min max} {
+      set pattern [format {timing_type : %s_clock_tree_path;\s*cell_rise\(scalar\)\s*\{\s*values\("([0-9.]+)"\)} $kind]
+      if {[regexp $pattern $text -> value]} {
+        lappend paths $value
+      }
+    }
+    if {[llength $paths] == 2} {
+      return [list [lindex $paths 0] [lindex $paths 1] [expr {([lindex $paths 0] + [lindex $paths 1]) / 2.0}]]
+    }
+  }
+  utl::error FLW 912 "No clock tree paths in the partition's $corner view"
+}
+
+# A clock buffer at a point, on a new net of its own name
+proc add_clock_buffer {name master_name input_net x y} {
+  set block [ord::get_db_block]
+  set master [[ord::get_db] findMaster $master_name]
+  set inst [odb::dbInst_create $block $master $name]
+  set net [odb::dbNet_create $block $name]
+  $net setSigType CLOCK
+  [$inst findITerm A] connect $input_net
+  [$inst findITerm Y] connect $net
+  $inst setLocation [ord::microns_to_dbu $x] [ord::microns_to_dbu $y]
+  $inst setPlacementStatus PLACED
+  return $inst
+}
+
+proc iterm_centre {iterm} {
+  set box [$iterm getBBox]
+  return [list [ord::dbu_to_microns [expr {([$box xMin] + [$box xMax]) / 2}]] \
+    [ord::dbu_to_microns [expr {([$box yMin] + [$box yMax]) / 2}]]]
+}
+
+proc sta_pin {iterm} {
+  return [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
+}
+
+proc net_driver {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return [$iterm getInst]
+    }
+  }
+  return ""
+}

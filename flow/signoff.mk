@@ -1,0 +1,97 @@
+# Whole rebuild and sign-off of both levels, own scripts and hand-off views,
+# included by the root Makefile. 'make signoff' takes hours.
+
+SIGNOFF_CORES ?= 8
+STATUS = build/status
+HANDOFF = build/handoff
+PART_FINAL = $(PART_HOME)/results/asap7/rme_part/base
+TOP_FINAL = $(TOP_HOME)/results/asap7/rme_top/base
+
+.PHONY: signoff signoff-part signoff-top own-checks handoff handoff-part handoff-top \
+	vt-check vt-check-fault
+
+# Each step leaves its exit status in build/status, so that one failure
+# does not keep the others from running. The last step lists them all.
+define record
+	mkdir -p $(STATUS)
+	$(2) >$(STATUS)/$(1).log 2>&1; echo $$? >$(STATUS)/$(1)
+	tail -4 $(STATUS)/$(1).log
+endef
+
+signoff: signoff-part signoff-top own-checks handoff
+	@failed=0; for step in $(STATUS)/*; do \
+		case $$step in *.log) continue;; esac; \
+		echo "$$(basename $$step): exit $$(cat $$step)"; \
+		test "$$(cat $$step)" = 0 || failed=1; \
+	done; test $$failed = 0
+
+signoff-part: part-abstract
+	$(call record,signoff_rme_part,signoff run signoff/rme_part.toml -j $(SIGNOFF_CORES))
+
+signoff-top: top-final
+	$(call record,signoff_rme_top,signoff run signoff/rme_top.toml -j $(SIGNOFF_CORES))
+
+# Own scripts on the routed databases, each beside a run on a damaged input
+# that has to fail
+own-checks: signoff-part signoff-top
+	$(call record,flat_timing,$(MAKE) --no-print-directory flat-timing)
+	$(call record,flat_timing_fault,$(MAKE) --no-print-directory flat-timing-fault)
+	$(call record,level_clock_skew,$(MAKE) --no-print-directory level-skew)
+	$(call record,level_clock_skew_fault,$(MAKE) --no-print-directory level-skew-fault)
+	$(call record,scan_shift,$(MAKE) --no-print-directory scan-shift SCAN_STAGE=6_final)
+	$(call record,scan_shift_top,$(MAKE) --no-print-directory scan-shift-top SCAN_STAGE=6_final)
+	$(call record,scan_shift_fault,$(MAKE) --no-print-directory scan-shift-fault SCAN_STAGE=6_final)
+	$(call record,four_state,$(MAKE) --no-print-directory four-state)
+	$(call record,four_state_fault,$(MAKE) --no-print-directory four-state-fault)
+	$(call record,slvt_share,$(MAKE) --no-print-directory vt-check)
+	$(call record,slvt_share_fault,$(MAKE) --no-print-directory vt-check-fault)
+	$(call record,floorplan_part,$(MAKE) --no-print-directory part-check part-check-fault)
+	$(call record,floorplan_top,$(MAKE) --no-print-directory top-check top-check-fault)
+
+# Stages that a clean checkout has to build first
+$(TOP_FINAL)/3_place.odb:
+	$(MAKE) --no-print-directory top-place
+
+$(PART_VIEWS)/rme_part_slow.lib $(PART_VIEWS)/rme_part_fast.lib $(PART_FINAL)/6_final.gds &:
+	$(MAKE) --no-print-directory part-abstract
+
+# SLVT share of both routed levels
+vt-check:
+	ODB=$(PART_FINAL)/6_final.odb $(OPENROAD) scripts/check_vt.tcl
+	ODB=$(TOP_FINAL)/6_final.odb $(OPENROAD) scripts/check_vt.tcl
+
+# The check has to fail on a copy of the partition with every cell in SLVT.
+vt-check-fault:
+	ODB=$(PART_FINAL)/6_final.odb OUT=$(PART_HOME)/all_slvt.odb $(OPENROAD) scripts/swap_vt.tcl
+	ODB=$(PART_HOME)/all_slvt.odb $(OPENROAD) scripts/check_vt.tcl; test $$? -eq 1
+
+# Hand-off views
+# GDS, LEF, Liberty at three corners, netlist, extracted SPEF at three
+# corners and the constraints of both modes, written out by mode.
+handoff: handoff-part handoff-top
+
+handoff-part: part-abstract
+	mkdir -p $(HANDOFF)/rme_part
+	cp $(PART_FINAL)/6_final.gds $(HANDOFF)/rme_part/rme_part.gds
+	cp $(PART_FINAL)/6_final.v $(HANDOFF)/rme_part/rme_part.v
+	cp $(PART_VIEWS)/rme_part.lef $(PART_VIEWS)/rme_part_*.lib $(HANDOFF)/rme_part/
+	for corner in SS TT FF; do \
+		cp build/signoff/rme_part/parasitics/$$corner.spef $(HANDOFF)/rme_part/rme_part_$$corner.spef; done
+	for mode in func shift; do \
+		$(PART_FLOW) run RUN_SCRIPT=scripts/write_mode_sdc.tcl CORNERS=slow MODE_SDC=constraints/rme_part/$$mode.sdc \
+		OUT=$(abspath $(HANDOFF))/rme_part/rme_part_$$mode.sdc RUN_LOG_NAME_STEM=handoff_$$mode; done
+
+TOP_VIEW_RUN = $(TOP_LATE_FLOW) run RUN_SCRIPT=flow/scripts/top_views.tcl VIEW_DIR=$(abspath $(HANDOFF))/rme_top
+
+handoff-top: top-final
+	mkdir -p $(HANDOFF)/rme_top
+	$(TOP_VIEW_RUN) VIEW_CORNER=slow RUN_LOG_NAME_STEM=views_slow
+	$(TOP_VIEW_RUN) VIEW_CORNER=typ RUN_LOG_NAME_STEM=views_typ
+	$(TOP_VIEW_RUN) VIEW_CORNER=fast RUN_LOG_NAME_STEM=views_fast
+	cp $(TOP_FINAL)/6_final.gds $(HANDOFF)/rme_top/rme_top.gds
+	cp $(TOP_FINAL)/6_final.v $(HANDOFF)/rme_top/rme_top.v
+	for corner in SS TT FF; do \
+		cp build/signoff/rme_top/parasitics/$$corner.spef $(HANDOFF)/rme_top/rme_top_$$corner.spef; done
+	for mode in func shift; do \
+		$(TOP_LATE_FLOW) run RUN_SCRIPT=scripts/write_mode_sdc.tcl CORNERS=slow MODE_SDC=constraints/rme_top/$$mode.sdc \
+		OUT=$(abspath $(HANDOFF))/rme_top/rme_top_$$mode.sdc RUN_LOG_NAME_STEM=handoff_$$mode; done
