@@ -116,10 +116,10 @@ export HOLD_DELAY_CELLS = */HB*_ASAP7_75t_*
 # Routing
 # M8 and M9 carry power only. The technology LEF has no antenna rules.
 export PRE_GLOBAL_ROUTE_TCL = flow/scripts/top_align_partitions.tcl
-# The corner where the west column meets the spine overflows and does not
-# clear in 30 rounds. We let the global router end with the overflow
-# reported, so that detailed routing shows what is left.
-export GLOBAL_ROUTE_ARGS = -congestion_iterations 2 -allow_congestion -verbose
+# With the encoder over P0 the placed top overflowed by 13 at global route
+# (run T4). Any overflow left after 30 rounds is reported and passed on to
+# detailed routing, which shows what is left.
+export GLOBAL_ROUTE_ARGS = -congestion_iterations 30 -allow_congestion -verbose
 # Detailed routing stops after 20 rounds and reports the violations left.
 export DETAILED_ROUTE_END_ITERATION = 20
 export MIN_ROUTING_LAYER = M2

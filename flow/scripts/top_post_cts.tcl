@@ -37,14 +37,16 @@ foreach entry $::macro_clock_pins {
     [ord::dbu_to_microns $best]]
 }
 
-# Constraints again
+# Clock edits, then the constraints again
 # The constraints measure the mean clock arrival once the tree is built, so
-# we read them again here, and once more after the clock edits below. ORFS
-# has dropped SDC_FILE by now.
-set ::clock_tree_built 1
-source $::env(FLOW_SDC_FILE)
+# we read them again after the clock edits below, once: an input delay with
+# a reference pin cannot be replaced in OpenSTA. ORFS has dropped SDC_FILE by
+# now.
+set_propagated_clock [all_clocks]
+source /opt/signoff/sdc.tcl
 source flow/scripts/top_clock_balance.tcl
 detailed_placement
+set ::clock_tree_built 1
 source $::env(FLOW_SDC_FILE)
 estimate_parasitics -placement
 report_worst_slack -max
