@@ -312,9 +312,13 @@ location follows the order above.
 A write of a node or leaf word stores the codeword at once. A bitmap write
 takes two consecutive accesses to the partition: beat 0 keeps ``acc_data``,
 ``acc_mem`` and ``acc_index``, and beat 1 with the same memory and index
-writes the 128-bit word. A beat 1 whose memory or index differs, or that
-follows anything but its beat 0, is dropped with ``status_beat_error``. A core
-reset discards a kept beat 0.
+writes the 128-bit word. Only accesses to this partition count: lookups,
+empty slots and accesses for other partitions between the two beats keep
+beat 0, while a read, a node or leaf write or another beat 0 replaces it (a
+second beat 0 is kept in place of the first, with no error). A beat 1 whose
+memory or index differs, or that follows anything but its beat 0, is dropped
+with ``status_beat_error``, and the location fields then give the dropped
+beat's memory and index. A core reset discards a kept beat 0.
 
 Memory words
 ------------

@@ -55,3 +55,12 @@ input_ns = [0.0, 6.0]
 output_ns = [0.0, 6.0]
 driver = "BUFx2_ASAP7_75t_R"
 load_ff = 5.0
+
+# The partition's own bench, for slots that the top's engine never sends
+[[extra_bench]]
+top = "rme_part_tb"
+files = ["tb/rme_part_bench_pkg.sv", "tb/rme_part_tb.sv"]
+inc = []
+plusargs = ["+test=lookup", "+test=beats", "+test=errors", "+test=order", "+test=access", "+test=reset"]
+timescale = "1ns/1ps"
+defines = []
