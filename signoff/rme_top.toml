@@ -66,8 +66,8 @@ reason = "test_mode holds both synchronizers released, so the reset pins reach n
 [[timing.port]]
 name = ["scan_in*", "scan_out*"]
 modes = ["func"]
-input_ns = [0.0, 0.5]
-output_ns = [0.0, 0.5]
+input_ns = [0.0, 0.25]
+output_ns = [0.0, 0.25]
 
 [[timing.port]]
 name = ["scan_in*", "scan_out*"]

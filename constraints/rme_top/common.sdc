@@ -29,6 +29,9 @@ set config [at_mean_arrival cfg_clk]
 if {![info exists scan_control_delay]} {
   set scan_control_delay [expr {0.6 * $clk_period}]
 }
+if {![info exists scan_share]} {
+  set scan_share 0.6
+}
 
 # Lookup link, west edge
 set_input_delay {*}$core -max 540 [get_ports lk_*]
@@ -49,8 +52,9 @@ set_output_delay {*}$config -max 830 $axi_outputs
 set_output_delay {*}$config -min 0 $axi_outputs
 
 # Scan controls and chains, south edge
-# Chains 0 to 14 hold clk flops and chain 15 the cfg_clk flops. The tester
-# gets 60% of the period of each chain's clock.
+# Chains 0 to 14 hold clk flops and chain 15 the cfg_clk flops. In shift the
+# tester gets 60% of the period of each chain's clock. A mode can set a
+# smaller share in scan_share.
 set scan_controls [get_ports {scan_en test_mode}]
 set_input_delay {*}$core -max $scan_control_delay $scan_controls
 set_input_delay {*}$core -min 0 $scan_controls
@@ -61,12 +65,12 @@ for {set chain 0} {$chain < 15} {incr chain} {
   lappend core_scan_in [get_ports "scan_in\[$chain\]"]
   lappend core_scan_out [get_ports "scan_out\[$chain\]"]
 }
-set_input_delay {*}$core -max [expr {0.6 * $clk_period}] $core_scan_in
+set_input_delay {*}$core -max [expr {$scan_share * $clk_period}] $core_scan_in
 set_input_delay {*}$core -min 0 $core_scan_in
-set_output_delay {*}$core -max [expr {0.6 * $clk_period}] $core_scan_out
+set_output_delay {*}$core -max [expr {$scan_share * $clk_period}] $core_scan_out
 set_output_delay {*}$core -min 0 $core_scan_out
 
-set_input_delay {*}$config -max [expr {0.6 * $cfg_clk_period}] [get_ports {scan_in[15]}]
+set_input_delay {*}$config -max [expr {$scan_share * $cfg_clk_period}] [get_ports {scan_in[15]}]
 set_input_delay {*}$config -min 0 [get_ports {scan_in[15]}]
-set_output_delay {*}$config -max [expr {0.6 * $cfg_clk_period}] [get_ports {scan_out[15]}]
+set_output_delay {*}$config -max [expr {$scan_share * $cfg_clk_period}] [get_ports {scan_out[15]}]
 set_output_delay {*}$config -min 0 [get_ports {scan_out[15]}]

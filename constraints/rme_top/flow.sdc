@@ -9,4 +9,17 @@ set cfg_clk_period 1666.667
 # Timed here at the functional clock, they get the whole period.
 set scan_control_delay 0
 
+# Scan chain ports at the functional clock, with the share of func
+set scan_share 0.3
+
 source constraints/rme_top/common.sdc
+
+# Scan controls into the partitions
+# Both sign-off modes hold scan_en and test_mode by case analysis, and they
+# change only between shift and capture, with the clocks stopped. Their pins
+# sit at the column's south end, up to 350 um from P3's pins, so we give the
+# paths into the partitions two core cycles here and keep repair from
+# buffering them for a period that they never meet. Both ends are clk.
+set partition_scan_pins [get_pins {u_part*/scan_en u_part*/test_mode}]
+set_multicycle_path -setup 2 -from [get_ports {scan_en test_mode}] -to $partition_scan_pins
+set_multicycle_path -hold 1 -from [get_ports {scan_en test_mode}] -to $partition_scan_pins

@@ -84,8 +84,8 @@ TOP_LATE_FLOW = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 	PART_VIEWS=$(TOP_PART_VIEWS) \
 	TOP_PART_GDS=$(abspath $(TOP_PART_GDS))
 TOP_CTS_HOOKS = flow/scripts/top_pre_cts.tcl flow/scripts/top_post_cts.tcl \
-	flow/scripts/top_clock_balance.tcl flow/scripts/top_clock_procs.tcl \
-	flow/scripts/top_clock_report.tcl
+	flow/scripts/top_clock_balance.tcl flow/scripts/top_clock_ports.tcl \
+	flow/scripts/top_clock_procs.tcl flow/scripts/top_clock_report.tcl
 
 .PHONY: top-cts top-route top-final top-stage-report top-image
 

@@ -1,4 +1,4 @@
-# Branch buffers, partition trunk, cfg_clk root delay and port register branches
+# Branch buffers, partition trunk and cfg_clk root delay
 
 # Every figure is taken at the slow corner from placement parasitics. The
 # constraints must be read with clock_tree_built set before this runs.
@@ -6,10 +6,6 @@ source flow/scripts/top_clock_procs.tcl
 set block [ord::get_db_block]
 set ::clock_corner slow
 
-# Parasitics are estimated again only after an edit of the clock nets.
-proc clock_mean {clock} {
-  return [mean_clock_arrival $clock $::clock_corner]
-}
 
 # Branch buffers back onto their branches
 # The tree builder's branch points fall over the partitions, where no cell
@@ -198,141 +194,5 @@ while {[clock_mean clk] - [clock_mean cfg_clk] > 8.0 && $stages < 24} {
 puts [format "cfg_clk: %d delay stages, mean %.1f ps against clk %.1f ps" $stages \
   [clock_mean cfg_clk] [clock_mean clk]]
 
-# Port registers
-# Their branches run to the west strip, the farthest point from the pin, so
-# a late leaf is fed from a net further up its branch and an early one gets
-# a buffer in front. Other registers on that leaf move with it.
-proc port_register_pins {clock} {
-  set ports [expr {$clock eq "clk" ? {lk_* res_* ev_*} : {s_axi_* irq}}]
-  set pins {}
-  foreach path [find_timing_paths -from [get_ports $ports -filter "direction == input"] -path_delay max \
-      -group_path_count 10000 -endpoint_path_count 1] {
-    set inst [get_cells -of_objects [get_property $path endpoint]]
-    lappend pins {*}[get_pins -of_objects $inst -filter "is_clock==1"]
-  }
-  foreach path [find_timing_paths -to [get_ports $ports -filter "direction == output"] -path_delay max \
-      -group_path_count 10000 -endpoint_path_count 1] {
-    set start [get_property $path startpoint]
-    if {[get_property $start is_clock]} {
-      lappend pins $start
-    }
-  }
-  return [lsort -unique $pins]
-}
-
-proc leaf_offset {leaf clock pins mean} {
-  estimate_parasitics -placement
-  set offsets {}
-  foreach pin $pins {
-    set db_pin [sta::sta_to_db_pin $pin]
-    set arrival [clock_arrival_at $pin $clock $::clock_corner]
-    if {[net_driver [$db_pin getNet]] eq $leaf && $arrival ne ""} {
-      lappend offsets [expr {$arrival - $mean}]
-    }
-  }
-  return [expr {[tcl::mathop::+ {*}$offsets] / [llength $offsets]}]
-}
-
-# A leaf buffer drives clock pins of registers and macros alone.
-proc is_leaf {buffer} {
-  foreach iterm [[[$buffer findITerm Y] getNet] getITerms] {
-    set master [[$iterm getInst] getMaster]
-    if {[$iterm isInputSignal] && ![$master isBlock] && ![string match *DFF* [$master getName]] \
-      && ![string match SDF* [$master getName]]} {
-      return 0
-    }
-  }
-  return 1
-}
-
-# A late leaf climbs its branch until it is no longer late, then BUFx2
-# stages in front of it take back what it overshot.
-foreach clock {clk cfg_clk} {
-  set pins [port_register_pins $clock]
-  set mean [clock_mean $clock]
-  set leaves {}
-  set early {}
-  foreach pin $pins {
-    set arrival [clock_arrival_at $pin $clock $::clock_corner]
-    if {$arrival eq "" || abs($arrival - $mean) <= 20.0} {
-      continue
-    }
-    set leaf [net_driver [[sta::sta_to_db_pin $pin] getNet]]
-    if {$leaf eq "" || [$leaf findITerm A] eq "NULL"} {
-      continue
-    }
-    if {[is_leaf $leaf]} {
-      if {$leaf ni $leaves} {
-        lappend leaves $leaf
-      }
-    } elseif {$arrival < $mean} {
-      dict lappend early [$leaf getName] [sta::sta_to_db_pin $pin]
-    }
-  }
-
-  # Early port registers on a branch buffer get a leaf of their own behind
-  # BUFx2 stages, so that the branch's other loads keep their timing.
-  dict for {name iterms} $early {
-    set net [[[$block findInst $name] findITerm Y] getNet]
-    lassign [iterm_centre [lindex $iterms 0]] x y
-    set leaf [add_clock_buffer ${name}_port_leaf BUFx4_ASAP7_75t_L $net $x $y]
-    foreach iterm $iterms {
-      $iterm connect [[$leaf findITerm Y] getNet]
-    }
-    lappend leaves $leaf
-  }
-  foreach leaf $leaves {
-    set input [$leaf findITerm A]
-    set offset [leaf_offset $leaf $clock $pins $mean]
-    set before $offset
-    while {$offset > 10.0} {
-      set driver [net_driver [$input getNet]]
-      if {$driver eq "" || [$driver findITerm A] eq "NULL"} {
-        break
-      }
-      $input connect [[$driver findITerm A] getNet]
-      set offset [leaf_offset $leaf $clock $pins $mean]
-    }
-    set added 0
-    while {$offset < -10.0 && $added < 8} {
-      lassign [iterm_centre $input] x y
-      set previous [$input getNet]
-      set stage [add_clock_buffer [$leaf getName]_delay_$added BUFx2_ASAP7_75t_L $previous $x $y]
-      $input connect [[$stage findITerm Y] getNet]
-      set moved [leaf_offset $leaf $clock $pins $mean]
-      if {$moved > -$offset} {
-        $input connect $previous
-        set stage_net [[$stage findITerm Y] getNet]
-        odb::dbInst_destroy $stage
-        odb::dbNet_destroy $stage_net
-        set offset [leaf_offset $leaf $clock $pins $mean]
-        break
-      }
-      set offset $moved
-      incr added
-    }
-    puts [format "Port registers of %s on %s: %+.1f ps, now %+.1f ps with %d stages" \
-      $clock [$leaf getName] $before $offset $added]
-  }
-}
-
-# Buffers left without loads
-# A leaf fed from further up can leave its old branch buffers clocking
-# nothing, so we sweep until none is left.
-set removed 1
-while {$removed} {
-  set removed 0
-  foreach inst [$block getInsts] {
-    set output [$inst findITerm Y]
-    if {$output eq "NULL" || [set net [$output getNet]] eq "NULL" || [$net getSigType] ne "CLOCK"} {
-      continue
-    }
-    if {[llength [$net getITerms]] == 1 && [llength [$net getBTerms]] == 0} {
-      puts "Removing [$inst getName], which clocks nothing"
-      odb::dbInst_destroy $inst
-      odb::dbNet_destroy $net
-      set removed 1
-    }
-  }
-}
+remove_idle_clock_buffers
 global_connect

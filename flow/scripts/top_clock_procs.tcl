@@ -35,6 +35,12 @@ proc partition_insertion {corner} {
   utl::error FLW 912 "No clock tree paths in the partition's $corner view"
 }
 
+# Mean arrival at the registers, at the corner that the edits aim at.
+# Parasitics are estimated again only after an edit of the clock nets.
+proc clock_mean {clock} {
+  return [mean_clock_arrival $clock $::clock_corner]
+}
+
 # A clock buffer at a point, on a new net of its own name
 proc add_clock_buffer {name master_name input_net x y} {
   set block [ord::get_db_block]
@@ -66,4 +72,27 @@ proc net_driver {net} {
     }
   }
   return ""
+}
+
+# Clock buffers left without loads
+# A leaf fed from further up can leave its old branch buffers clocking
+# nothing, so we sweep until none is left.
+proc remove_idle_clock_buffers {} {
+  set block [ord::get_db_block]
+  set removed 1
+  while {$removed} {
+    set removed 0
+    foreach inst [$block getInsts] {
+      set output [$inst findITerm Y]
+      if {$output eq "NULL" || [set net [$output getNet]] eq "NULL" || [$net getSigType] ne "CLOCK"} {
+        continue
+      }
+      if {[llength [$net getITerms]] == 1 && [llength [$net getBTerms]] == 0} {
+        puts "Removing [$inst getName], which clocks nothing"
+        odb::dbInst_destroy $inst
+        odb::dbNet_destroy $net
+        set removed 1
+      }
+    }
+  }
 }

@@ -6,19 +6,33 @@ proc box_centre {box} {
   return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
 }
 
-# SRAM clock pins on leaf nets
-# Each SRAM clock pin joins the output net of the nearest leaf buffer of its
-# clock's register tree, one pin a leaf. Twin buffers on the leaves' input
-# nets, as the partition hangs its macros, put eight counter-file pins on one
-# branch of the west column here and raised its slew to 410 ps.
-set taken {}
+# SRAM clock pins on buffers of their own
+# Each SRAM gets a BUFx8 beside its clock pins, fed from the net one level
+# above the nearest leaf of its clock's register tree, so that it is clocked
+# a buffer stage ahead of the registers around it. Reads then launch early,
+# which the counter files' add-and-forward path needs, and the inputs' 50 ps
+# hold time is easier to meet. Hung on leaf outputs, one pin a leaf, the far
+# counter files were clocked 60 to 80 ps late (run T4).
+set macros {}
 foreach entry $::macro_clock_pins {
   lassign $entry inst_name pin_name net_name
-  set pin [[$block findInst $inst_name] findITerm $pin_name]
-  lassign [box_centre [$pin getBBox]] pin_x pin_y
+  dict lappend macros [list $inst_name $net_name] $pin_name
+}
+dict for {key pin_names} $macros {
+  lassign $key inst_name net_name
+  set inst [$block findInst $inst_name]
+  set xs {}
+  set ys {}
+  foreach pin_name $pin_names {
+    lassign [box_centre [[$inst findITerm $pin_name] getBBox]] x y
+    lappend xs $x
+    lappend ys $y
+  }
+  set pin_x [expr {[tcl::mathop::+ {*}$xs] / [llength $xs]}]
+  set pin_y [expr {[tcl::mathop::+ {*}$ys] / [llength $ys]}]
   set nearest ""
   foreach leaf [$block getInsts] {
-    if {![string match "clkbuf_leaf_*_${net_name}_regs" [$leaf getName]] || [$leaf getName] in $taken} {
+    if {![string match "clkbuf_leaf_*_${net_name}_regs" [$leaf getName]]} {
       continue
     }
     lassign [box_centre [$leaf getBBox]] x y
@@ -29,13 +43,30 @@ foreach entry $::macro_clock_pins {
     }
   }
   if {$nearest eq ""} {
-    utl::error FLW 911 "No free leaf buffer of $net_name for $inst_name/$pin_name"
+    utl::error FLW 911 "No leaf of $net_name for $inst_name"
   }
-  lappend taken [$nearest getName]
-  $pin connect [[$nearest findITerm Y] getNet]
-  puts [format "Clock %s/%s on leaf %s, %.1f um away" $inst_name $pin_name [$nearest getName] \
-    [ord::dbu_to_microns $best]]
+  set source [[$nearest findITerm A] getNet]
+  foreach iterm [$source getITerms] {
+    set driver [$iterm getInst]
+    if {[$iterm isOutputSignal] && [$driver findITerm A] ne "NULL"} {
+      set source [[$driver findITerm A] getNet]
+    }
+  }
+  set base [string map {. _ [ _ ] ""} $inst_name]
+  set twin [odb::dbInst_create $block [[ord::get_db] findMaster BUFx8_ASAP7_75t_L] ${base}_clock_buffer]
+  set net [odb::dbNet_create $block ${base}_clock]
+  $net setSigType CLOCK
+  [$twin findITerm A] connect $source
+  [$twin findITerm Y] connect $net
+  foreach pin_name $pin_names {
+    [$inst findITerm $pin_name] connect $net
+  }
+  $twin setLocation [expr {int($pin_x)}] [expr {int($pin_y)}]
+  $twin setPlacementStatus PLACED
+  puts [format "Clock of %s from net %s, above leaf %s %.1f um away" $inst_name [$source getName] \
+    [$nearest getName] [ord::dbu_to_microns $best]]
 }
+global_connect
 
 # Clock edits, then the constraints again
 # The constraints measure the mean clock arrival once the tree is built, so
@@ -58,6 +89,7 @@ report_worst_slack -min
 unset_dont_use [get_lib_cells $::env(HOLD_DELAY_CELLS)]
 repair_timing_helper
 set_dont_use $::env(DONT_USE_CELLS)
+source flow/scripts/top_clock_ports.tcl
 detailed_placement
 check_placement -verbose
 estimate_parasitics -placement

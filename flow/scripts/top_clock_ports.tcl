@@ -1,0 +1,146 @@
+# Port register branches, after the repair
+
+# Every figure is taken at the slow corner from placement parasitics.
+source flow/scripts/top_clock_procs.tcl
+set ::clock_corner slow
+set block [ord::get_db_block]
+
+# Port registers
+# Their branches run to the west strip, the farthest point from the pin, so
+# a late leaf is fed from a net further up its branch and an early one gets
+# a buffer in front. Other registers on that leaf move with it. Clock gates
+# at the end of a port path are left out: moving one moves its whole branch.
+proc port_register_pins {clock} {
+  set ports [expr {$clock eq "clk" ? {lk_* res_* ev_*} : {s_axi_* irq}}]
+  set pins {}
+  foreach path [find_timing_paths -from [get_ports $ports -filter "direction == input"] -path_delay max \
+      -group_path_count 10000 -endpoint_path_count 1] {
+    set inst [get_cells -of_objects [get_property $path endpoint]]
+    if {[string match *DFF* [get_property $inst ref_name]] || [string match SDF* [get_property $inst ref_name]]} {
+      lappend pins {*}[get_pins -of_objects $inst -filter "is_clock==1"]
+    }
+  }
+  foreach path [find_timing_paths -to [get_ports $ports -filter "direction == output"] -path_delay max \
+      -group_path_count 10000 -endpoint_path_count 1] {
+    set start [get_property $path startpoint]
+    if {[get_property $start is_clock]} {
+      lappend pins $start
+    }
+  }
+  return [lsort -unique $pins]
+}
+
+proc leaf_offset {leaf clock pins mean} {
+  estimate_parasitics -placement
+  set offsets {}
+  foreach pin $pins {
+    set db_pin [sta::sta_to_db_pin $pin]
+    set arrival [clock_arrival_at $pin $clock $::clock_corner]
+    if {[net_driver [$db_pin getNet]] eq $leaf && $arrival ne ""} {
+      lappend offsets [expr {$arrival - $mean}]
+    }
+  }
+  return [expr {[tcl::mathop::+ {*}$offsets] / [llength $offsets]}]
+}
+
+# A leaf buffer drives clock pins of registers and macros alone.
+proc is_leaf {buffer} {
+  foreach iterm [[[$buffer findITerm Y] getNet] getITerms] {
+    set master [[$iterm getInst] getMaster]
+    if {[$iterm isInputSignal] && ![$master isBlock] && ![string match *DFF* [$master getName]] \
+      && ![string match SDF* [$master getName]]} {
+      return 0
+    }
+  }
+  return 1
+}
+
+# A late leaf climbs its branch until it is no longer late, then BUFx2
+# stages in front of it take back what it overshot. The aim is 10 ps ahead
+# of the mean, since the west inputs go straight from pin to register and
+# their hold binds long before their setup.
+proc balance_port_registers {pass} {
+  set block [ord::get_db_block]
+  estimate_parasitics -placement
+  set port_lead 10.0
+  foreach clock {clk cfg_clk} {
+    set pins [port_register_pins $clock]
+    set mean [expr {[clock_mean $clock] - $port_lead}]
+    set leaves {}
+    set branches {}
+    foreach pin $pins {
+      set arrival [clock_arrival_at $pin $clock $::clock_corner]
+      if {$arrival eq "" || abs($arrival - $mean) <= 8.0} {
+        continue
+      }
+      set leaf [net_driver [[sta::sta_to_db_pin $pin] getNet]]
+      if {$leaf eq "" || [$leaf findITerm A] eq "NULL"} {
+        continue
+      }
+      if {[is_leaf $leaf]} {
+        if {$leaf ni $leaves} {
+          lappend leaves $leaf
+        }
+      } else {
+        dict lappend branches [list [$leaf getName] [expr {$arrival < $mean}]] [sta::sta_to_db_pin $pin]
+      }
+    }
+
+    # Port registers on a branch buffer get a leaf of their own, so that the
+    # branch's other loads keep their timing: beside the branch buffer when
+    # early, so that BUFx2 stages can follow, and in parallel with it when
+    # late, so that the new leaf can climb.
+    dict for {key iterms} $branches {
+      lassign $key name is_early
+      set branch [$block findInst $name]
+      set net [[$branch findITerm [expr {$is_early ? "Y" : "A"}]] getNet]
+      lassign [iterm_centre [lindex $iterms 0]] x y
+      set leaf [add_clock_buffer ${name}_port_leaf_${pass}_$is_early BUFx4_ASAP7_75t_L $net $x $y]
+      foreach iterm $iterms {
+        $iterm connect [[$leaf findITerm Y] getNet]
+      }
+      lappend leaves $leaf
+    }
+    foreach leaf $leaves {
+      set input [$leaf findITerm A]
+      set offset [leaf_offset $leaf $clock $pins $mean]
+      set before $offset
+      while {$offset > 6.0} {
+        set driver [net_driver [$input getNet]]
+        if {$driver eq "" || [$driver findITerm A] eq "NULL"} {
+          break
+        }
+        $input connect [[$driver findITerm A] getNet]
+        set offset [leaf_offset $leaf $clock $pins $mean]
+      }
+      set added 0
+      while {$offset < -6.0 && $added < 8} {
+        lassign [iterm_centre $input] x y
+        set previous [$input getNet]
+        set stage [add_clock_buffer [$leaf getName]_delay_${pass}_$added BUFx2_ASAP7_75t_L $previous $x $y]
+        $input connect [[$stage findITerm Y] getNet]
+        set moved [leaf_offset $leaf $clock $pins $mean]
+        if {$moved > -$offset} {
+          $input connect $previous
+          set stage_net [[$stage findITerm Y] getNet]
+          odb::dbInst_destroy $stage
+          odb::dbNet_destroy $stage_net
+          set offset [leaf_offset $leaf $clock $pins $mean]
+          break
+        }
+        set offset $moved
+        incr added
+      }
+      puts [format "Port registers of %s on %s: %+.1f ps, now %+.1f ps with %d stages" \
+        $clock [$leaf getName] $before $offset $added]
+    }
+  }
+}
+
+# A climbing leaf loads the net above it and delays its siblings there, which
+# left a port leaf 57 ps late in run T4, so a second pass follows.
+balance_port_registers 0
+balance_port_registers 1
+
+remove_idle_clock_buffers
+global_connect
