@@ -332,8 +332,7 @@ therefore has two regions.
   slave at its north end.
 * A spine along the north edge runs over all four partitions. It carries the
   keys and the access bus east and the bitmaps west as an AND chain, which
-  ends at the AND register and the priority encoder over the western half of
-  P0. Only the encoded rule then turns the corner into the column. The event
+  ends at the AND register and the priority encoder over P0. Only the encoded rule then turns the corner into the column. The event
   FIFO is placed by the placer near its candidates in the spine, and its head
   register drives the east pins across the rest of the spine within the
   330 ps budget (191 ps of slack in run T2).

@@ -92,3 +92,13 @@ estimates.
      - not routed
      - 
      - `T3 <t3-top-clock-tree.rst>`_
+   * - T4
+     - ``rme_top``
+     - clock tree; global route stopped
+     - -73.9 (flow)
+     - -3,680 (flow)
+     - -37.3 (flow)
+     - 204 (probe)
+     - not routed
+     - 
+     - `T4 <t4-top-floorplan-clock.rst>`_

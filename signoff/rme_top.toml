@@ -4,9 +4,10 @@ design = "designs/rme_top.json"
 patience = 4
 related_clocks = [["clk", "cfg_clk"]]
 
-# The routed partition's views
+# The routed partition's views and layout
 [vars]
 part_views = "build/rme_part/abstract"
+part_gds = "build/rme_part/results/asap7/rme_part/base/6_final.gds"
 
 [files]
 synth = "build/rme_top/results/asap7/rme_top/base/1_2_yosys.v"
@@ -24,7 +25,7 @@ sdc = ["constraints/rme_top/shift.sdc"]
 [[macro]]
 name = "rme_part"
 lef = "$part_views/rme_part.lef"
-gds = "build/rme_part/results/asap7/rme_part/base/6_final.gds"
+gds = "$part_gds"
 lib = { slow = "$part_views/rme_part_slow.lib", typical = "$part_views/rme_part_typ.lib", fast = "$part_views/rme_part_fast.lib" }
 
 [[macro]]

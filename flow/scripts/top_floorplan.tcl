@@ -203,12 +203,17 @@ set axi_x1 [expr { $east_x - $halo_x }]
 fence axi_slave $axi_x0 $north_y $axi_x1 $core_y1 [block_cells {u_cfg.*} {} $axi_ports $registers]
 
 # AND register and priority encoder
-# In the spine over the western half of P0, where the AND chain ends. Only
-# the encoded rule turns the corner into the column then, not the whole
-# bitmap, which overflowed that corner in runs T3 and T4. The AND gates stay
-# free, so that the placer spreads them along the spine.
-set encoder_x1 [expr { $part_x0 + $part_width / 2 }]
-fence encoder $part_x0 $part_y1 $encoder_x1 $core_y1 [block_cells {u_priority.*} {combined_q*} {} $registers]
+# In the spine over P0, where the AND chain ends. Only the encoded rule turns
+# the corner into the column then, not the whole bitmap, which overflowed
+# that corner in runs T3 and T4. Over the western half of P0 alone, the
+# chain and P0's eastern bitmap pins crowded the fence's east edge after the
+# clock tree (run T4). The AND gates stay free, so that the placer spreads
+# them along the spine. Repair and clock buffers join no region and cannot
+# stand in one, so a lane of 20 rows along the north edge stays open for
+# them: without it, legalizing had to move them more than 27 um.
+set encoder_x1 [expr { $part_x0 + $part_width }]
+set encoder_y1 [expr { $core_y1 - 20 * 0.27 }]
+fence encoder $part_x0 $part_y1 $encoder_x1 $encoder_y1 [block_cells {u_priority.*} {combined_q*} {} $registers]
 
 # Pins
 # Lookups enter beside the column's north end and results leave beside the
