@@ -26,7 +26,24 @@ foreach strap $::env(PDN_STRAPS) {
   set below $layer
 }
 
-# Macros
+# Macros with straps of their own
+# The core's straps cross a narrow macro only once or twice a supply, too
+# few for a macro that draws several milliwatts. Such a macro gets a grid of
+# its own, whose straps replace the core's over it and join its M4 bars to
+# the pin layer above.
+if {[info exists ::env(PDN_MACRO_STRAPS)]} {
+  foreach strap $::env(PDN_MACRO_STRAPS) {
+    lassign $strap cell layer width spacing pitch offset
+    define_pdn_grid -name $cell -macro -cells $cell -voltage_domains CORE \
+      -halo [lrepeat 4 $::env(MACRO_ROWS_HALO_Y)]
+    add_pdn_stripe -grid $cell -layer $layer -width $width -spacing $spacing -pitch $pitch \
+      -offset $offset
+    add_pdn_connect -grid $cell -layers [list M4 $layer]
+    add_pdn_connect -grid $cell -layers [list $layer $::env(PDN_PIN_LAYERS)]
+  }
+}
+
+# Other macros
 # SRAM and register file supplies are M4 bars, joined to the M5 straps above.
 define_pdn_grid -name macros -macro -default -voltage_domains CORE \
   -halo [lrepeat 4 $::env(MACRO_ROWS_HALO_Y)]
