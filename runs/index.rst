@@ -62,6 +62,16 @@ estimates.
      - 0
      - 2,409
      - `P4 <p4-partition-routed.rst>`_
+   * - P5
+     - ``rme_part``
+     - routed, whole sign-off run
+     - +13.2
+     - 0
+     - +12.7 (FF)
+     - 0
+     - 0
+     - 2,432
+     - `P5 <p5-partition-routed.rst>`_
    * - T1
      - ``rme_top``
      - placed

@@ -10,7 +10,7 @@ set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set buffer_cell BUFx2_ASAP7_75t_L
 
-# Inputs under the hold margin whose setup slack takes another buffer, about 20 ps at the slow corner
+# Inputs under the hold margin that keep 20 ps of setup slack over the setup margin
 proc short_macro_inputs {block} {
   set short {}
   foreach inst [$block getInsts] {
