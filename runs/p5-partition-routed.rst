@@ -131,3 +131,10 @@ record row alone left. The drop items read::
 The worst VDD point is now the register file's two clock buffers west of it,
 where the rows end at the macro's halo and one M5 strap feeds their rails.
 The top has not yet been run on the new views.
+
+With the two stale rows gone, the run was repeated with ``--record``, which
+wrote the partition's figures to ``runs/signoff.csv`` and failed only on the
+pending row that asked for them. The last run, on the same databases, then
+compared its figures with that file::
+
+    SIGNOFF PASS rme_part: 28 passed; not applicable: frozen, antenna, rebuilt, levels, goals, faults

@@ -1,0 +1,15 @@
+name,figure,value
+rme_part,bench_latency_cycles,17
+rme_part,bench_lookups_gps,1.1905
+rme_part,cell_area_um2,2431.91
+rme_part,core_area_um2,10132.3
+rme_part,die_area_um2,10592.8
+rme_part,excepted_endpoints,0
+rme_part,exceptions,2
+rme_part,hold_slack_ns,0.012655
+rme_part,period_ns,0.833333
+rme_part,power_mw,30.8891
+rme_part,setup_slack_ns,0.013202
+rme_part,synth_cells,12913
+rme_part,timed_endpoints,13594
+rme_part,wire_length_um,117347
