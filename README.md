@@ -10,36 +10,37 @@ search partition `rme_part`, hardened once and placed four times, and the top
 
 ![Placed top level: west column, spine along the north edge, four partitions](runs/images/rme_top_3_place.png)
 
-The design is **not signed off**. Both levels are placed on their designed
-floorplans. The partition has been routed and judged by one whole `signoff`
-run twice (run P4: 22 checks pass, slack at every corner in both modes;
-the static drop at the leaf register file and one clock slew are open and
-listed in `signoff/pending`). The top's clock
-tree misses SS by 164 ps and its routing stopped on overflow (run T3).
+The design is **not signed off**. The search partition is: its whole
+`signoff` run gives `SIGNOFF PASS rme_part` with 28 checks (run P5: setup
++13.2 ps at SS, hold +12.7 ps at FF, static drop 0.61% and 0.50% against the
+partition's 1.0%, clock slew 35.2 ps at TT). The top has its reworked
+floorplan and clock tree (runs T4 and T5); its routed run and whole
+`signoff` run are recorded in `runs/` as they are made, and its open items
+stand in `signoff/pending`.
 
 ## Targets and measured results
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Core clock, SS, placed | 833.333 ps, WNS no worse than -42 ps before routing | partition +26.2 ps, top -15.4 ps | P2, T2 |
+| Core clock, SS | 833.333 ps, slack at every corner after routing | partition +13.2 ps (SS), hold +12.7 ps (FF) | P5 |
 | Configuration clock | 1666.667 ps, `clk`/2 | met at placement (+224 ps) | T2 |
 | Lookup rate | at least 1.19 G/s | 1.1905 G/s | bench `test=workload` |
 | Key to result | at most 20 cycles, constant | 17 | bench `test=workload` |
-| West budgets, 540 ps | `lk_*` in, `res_*` out | +184.5 ps, +72.8 ps | T2 |
-| North budgets, 830 ps | `s_axi_*`, `irq` | +344.1 ps in, +646.8 ps out | T2 |
-| East budget, 330 ps | `ev_*` out | +191.1 ps | T2 |
-| SLVT share | at most 35% of cells | partition 13.2%, top 7.9% | P2, T2 |
+| West budgets, 540 ps | `lk_*` in, `res_*` out | +184.5 ps, +72.8 ps at placement | T2 |
+| North budgets, 830 ps | `s_axi_*`, `irq` | +344.1 ps in, +646.8 ps out at placement | T2 |
+| East budget, 330 ps | `ev_*` out | +191.1 ps at placement | T2 |
+| SLVT share | at most 35% of cells | partition 11.7% routed, top 7.9% placed | P5, T2 |
 | Partition utilization | 51% | 51.8% | P2 |
-| Outline | about 2.5 to 1 | 409.05 x 163.62 um, 2.50 | T2 |
-| Channels | at most 12 um | 10.26 um | T2 |
-| Slack kept for the narrowed revision | at least 10 um | 25.76 um at the east end | T2 |
+| Static IR drop | 1.0% in the partition, 2.0% in the top | partition 0.61% VDD, 0.50% VSS | P5 |
+| Clock slew at TT | at most 60 ps | partition 35.2 ps | P5 |
+| Outline | about 2.5 to 1 | 409.05 x 163.62 um, 2.50 | T4 |
+| Channels | at most 12 um | 10.15 um (column to P0), 10.37 um | T4 |
+| Slack kept for the narrowed revision | at least 10 um | 15.71 um at the east end | T4 |
 | Placed cells, both levels | about 93,000 (estimate of the requirements) | 4 x 13,359 + 12,301 = 65,737 | P2, T2 |
-| Static IR drop, setup and hold at FF, DRC, LVS | see `signoff help` | not run yet | |
 
-Figures are from commit 21d59ff and the runs in `runs/`, which give the
-commit of each. The top of run T2 was placed on the abstract of the partition
-of run P1, whose RTL came before the bitmap words were registered ahead of
-their decode; the partition's ports are the same.
+Figures are from the runs in `runs/`, which give the commit of each.
+Figures of the top's placement rest on the partition's abstract and are
+estimates until the top's own sign-off run.
 
 `RULES` stays at 240. The placed partition has 13,359 cells and the placed
 top 12,301, so the design comes to about 66,000 placed cells, well short of
@@ -48,27 +49,26 @@ design is neither padded nor cut.
 
 ## What is closed and what is open
 
-Closed: specification and interface (`doc/`), the reference model with its
-self-check (`model/`), the full RTL (`rtl/`), the self-checking testbench
-(`tb/`, ten runs, all passing), constraints by level and mode
-(`constraints/`), the flow of both levels through placement with our own
-floorplan, power grid, scan and repair hooks (`flow/`), and the own checks
-named below.
+Closed: specification, interface and integration notes (`doc/`), the
+reference model with its self-check (`model/`), the full RTL (`rtl/`), the
+self-checking benches (`tb/`: the top's ten runs, and the partition's own six
+runs for the slots that the top's engine never sends), constraints by level
+and mode (`constraints/`), both levels' flows with our own floorplan, power
+grid, scan, clock and repair hooks (`flow/`), and the partition's sign-off.
+Mutants are caught at both levels (partition 30 of 30 and 20 of 20, top 28
+of 30 and 20 of 20) and coverage is 100% of lines and branches in the
+partition and 99.0% and 99.0% at the top; both run in CI.
 
 Open:
 
-* Mutants pass at both levels (partition 30 of 30 and 17 of 20 in control
-  logic, top 28 of 30 and 20 of 20). The five survivors left change nothing
-  that the top's ports can show; a beat 1 without its beat 0, for one, never
-  leaves the engine.
-* The top's clock tree, floorplan corner and routing (run T3 gives the
-  causes and the next fixes), its GDS and its whole `signoff` run.
-* The partition's open sign-off items in `signoff/pending`, and its views
-  for the top from the next routed run.
-* Coverage in CI, flat timing across the hierarchy and the cross-level clock
-  skew report.
-* The counters' add-and-forward loop is the top's worst path at placement
-  (-15.4 ps).
+* The top's routed run, GDS and whole `signoff` run (runs T4 and T5 give
+  the floorplan and clock rework that came first).
+* Flat timing across the hierarchy and the cross-level clock skew report
+  (`make flat-timing level-skew`) need both levels' sign-off outputs; their
+  rows in `signoff/pending` stay until they pass.
+* The top's worst paths after its clock tree are the counter files' read
+  and add (-106 ps) and the action SRAM's check into the event flags
+  (-95 ps), both launched by SRAM clocks that arrive late (run T5).
 
 ## Tools
 
@@ -83,26 +83,33 @@ command; only its `SIGNOFF PASS` counts as signed off.
 make ci
 ```
 
-It runs the model's self-check, `signoff run --only lock,design,bench,mutants`
-at both levels, the partition's flow through placement with the floorplan,
+It runs the model's self-check, `signoff run --only
+lock,design,bench,coverage,mutants` at both levels, the partition's flow through placement with the floorplan,
 scan and supply checks (each also shown failing on a damaged copy), and
 `signoff run --early` at both levels. `.ci/run` calls it.
 
-Other targets: `make part-place`, `make top-place`, `make part-timing`,
+`make signoff` rebuilds both levels from a clean checkout to GDS, runs the
+command at each level and the own scripts, and writes the hand-off views
+(`make handoff`: GDS, LEF, Liberty at three corners, netlist, SPEF, SDC by
+mode). It takes hours and runs outside CI. Other targets: `make part-place`,
+`make top-place`, `make part-timing`,
 `make top-timing`, `make part-report` (threshold-voltage mix, utilization and
 channels), `make scan-shift` and `make scan-shift-top` (scan shift simulation
 through every chain), `make four-state` (Icarus run in which no control
-output may be unknown after reset), and `make images`.
+output may be unknown after reset), `make vt-check` (SLVT share of both
+routed levels), `make flat-timing` and `make level-skew`, each with a
+`-fault` twin that shows the check failing on a damaged input, and
+`make images`.
 
 ## Layout of the repository
 
 | Folder | Contents |
 |---|---|
-| `doc/` | specification, interface, design review table |
+| `doc/` | specification, interface, integration notes, design review table |
 | `rtl/` | RTL, one module per file; wrappers for the SRAMs, clock gate and reset synchronizer |
 | `models/` | simulation models of the four SRAM kinds and the clock gate |
 | `model/` | Python reference model and its self-check |
-| `tb/` | self-checking top-level testbench |
+| `tb/` | self-checking benches of the top and of the partition |
 | `constraints/` | SDC by level and mode |
 | `flow/` | ORFS configurations and Tcl hooks of both levels |
 | `scripts/` | own checks and reports |
