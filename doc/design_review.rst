@@ -193,3 +193,27 @@ top-level bench ``tb/rme_tb.sv``, and the others are flow runs.
      - Boundaries come from every ``lo`` above 0; a boundary at 0 would only
        make an empty interval.
      - The model's self-check, ``+test=edges``
+   * - 21
+     - With the priority encoder in the column's north-east corner, the
+       whole 240-bit AND result turned from the spine into the column beside
+       the keys, the access bus and the column's own traffic, where the top
+       has no horizontal layer over P0. Global routing overflowed there by
+       3,874 after the clock tree and by 1,285 at placement.
+     - major
+     - The AND register and the encoder stand in the spine over P0, so only
+       the encoded rule turns the corner, and a 10 um channel separates the
+       column from P0. A fence over the western half of P0 alone crowded its
+       east edge (204 after the tree), so it spans all of P0 less a lane for
+       buffers.
+     - Runs T3, T4 and T5; the floorplan check in CI
+   * - 22
+     - The tree builder put the partitions on a macro tree and delayed the
+       whole register tree by 175 ps to match their insertion delay, and
+       its branch points over the partitions were legalized up to 120 um off
+       their branches, so the top's registers spread over 189 to 220 ps.
+     - major
+     - The partition clock pins get a trunk of their own sized to their
+       views' insertion delay, the branch buffers move back onto their
+       branches, and ``cfg_clk`` and the port registers are balanced by
+       script after the tree.
+     - Runs T3 to T5; the cross-level skew report
