@@ -205,7 +205,7 @@ top-level bench ``tb/rme_tb.sv``, and the others are flow runs.
        column from P0. A fence over the western half of P0 alone crowded its
        east edge (204 after the tree), so it spans all of P0 less a lane for
        buffers.
-     - Runs T3, T4 and T5; the floorplan check in CI
+     - Runs T3, T4 and T5; ``make top-check``
    * - 22
      - The tree builder put the partitions on a macro tree and delayed the
        whole register tree by 175 ps to match their insertion delay, and
