@@ -69,3 +69,18 @@ detect and a 100 ps wire into the spine. The SRAM's own BUFx8 is fed from the ne
 meant to clock it a stage early, yet it arrived 50 ps after the top's mean
 of 365.6 ps. Which edit after the tree delayed that net has not been traced
 yet.
+
+Routing
+-------
+
+Global routing took 105 s and ended with no overflow (16.2% of the
+resources). The route stage's repair then ran for 27 minutes: it could not
+repair every setup miss (RSZ-0062) nor every hold miss within the margin
+(RSZ-0064). Detailed routing on eight threads left 8,091 violations after
+its first round (16 minutes) and took 38 minutes for less than half of its
+second, so it was stopped. To get a routed database and a whole sign-off run
+within the session, it was run again on twelve threads for two rounds only
+(``DETAILED_ROUTE_END_ITERATION=1``): 8,091 violations after the first,
+1,564 after the second. The partition's routing converged from 4,971 in
+seven rounds (run P5), so the top's would need a full run of about an hour
+and a half.

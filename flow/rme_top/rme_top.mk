@@ -87,7 +87,7 @@ TOP_CTS_HOOKS = flow/scripts/top_pre_cts.tcl flow/scripts/top_post_cts.tcl \
 	flow/scripts/top_clock_balance.tcl flow/scripts/top_clock_ports.tcl \
 	flow/scripts/top_clock_procs.tcl flow/scripts/top_clock_report.tcl
 
-.PHONY: top-cts top-route top-final top-stage-report top-image
+.PHONY: top-cts top-route top-final top-stage-report top-image top-eco-names
 
 $(TOP_RESULTS)/4_cts.odb: $(TOP_RESULTS)/3_place.odb $(TOP_CTS_HOOKS) \
 		$(TOP_PART_VIEWS)/rme_part_slow.lib $(TOP_PART_VIEWS)/rme_part_fast.lib
@@ -124,3 +124,12 @@ top-image: $(TOP_RESULTS)/6_final.gds
 
 top-clean:
 	rm -rf $(TOP_HOME)/results $(TOP_HOME)/logs $(TOP_HOME)/objects $(TOP_HOME)/reports
+
+# Net names of run T5's database
+# Its clock edits named new nets like their buffers, which a Verilog netlist
+# does not allow. The flow now names them apart; this ECO renames them on a
+# database routed before that, and changes nothing on a newer one.
+top-eco-names: $(TOP_RESULTS)/6_final.gds
+	cp $(TOP_RESULTS)/6_final.odb $(TOP_RESULTS)/6_final_before_names.odb
+	ODB=$(TOP_RESULTS)/6_final_before_names.odb OUT=$(TOP_RESULTS)/6_final.odb \
+		$(OPENROAD) scripts/eco_net_names.tcl

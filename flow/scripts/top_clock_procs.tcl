@@ -41,12 +41,13 @@ proc clock_mean {clock} {
   return [mean_clock_arrival $clock $::clock_corner]
 }
 
-# A clock buffer at a point, on a new net of its own name
+# A clock buffer at a point, on a new net named after it
+# A net may not share its name with an instance in a Verilog netlist.
 proc add_clock_buffer {name master_name input_net x y} {
   set block [ord::get_db_block]
   set master [[ord::get_db] findMaster $master_name]
   set inst [odb::dbInst_create $block $master $name]
-  set net [odb::dbNet_create $block $name]
+  set net [odb::dbNet_create $block ${name}_net]
   $net setSigType CLOCK
   [$inst findITerm A] connect $input_net
   [$inst findITerm Y] connect $net
