@@ -70,7 +70,10 @@ vt-check-fault:
 # corners and the constraints of both modes, written out by mode.
 handoff: handoff-part handoff-top
 
-handoff-part: part-abstract
+# The views and layout are taken as they stand: rebuilding the partition's
+# final stage writes its GDS anew, with new bytes, which the top's sign-off
+# then no longer finds judged by the partition's own run.
+handoff-part: $(PART_VIEWS)/rme_part_slow.lib $(PART_VIEWS)/rme_part_fast.lib $(PART_FINAL)/6_final.gds
 	mkdir -p $(HANDOFF)/rme_part
 	cp $(PART_FINAL)/6_final.gds $(HANDOFF)/rme_part/rme_part.gds
 	cp $(PART_FINAL)/6_final.v $(HANDOFF)/rme_part/rme_part.v
@@ -83,7 +86,7 @@ handoff-part: part-abstract
 
 TOP_VIEW_RUN = $(TOP_LATE_FLOW) run RUN_SCRIPT=flow/scripts/top_views.tcl VIEW_DIR=$(abspath $(HANDOFF))/rme_top
 
-handoff-top: top-final
+handoff-top: $(TOP_FINAL)/6_final.gds
 	mkdir -p $(HANDOFF)/rme_top
 	$(TOP_VIEW_RUN) VIEW_CORNER=slow RUN_LOG_NAME_STEM=views_slow
 	$(TOP_VIEW_RUN) VIEW_CORNER=typ RUN_LOG_NAME_STEM=views_typ

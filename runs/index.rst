@@ -112,3 +112,13 @@ estimates.
      - not routed
      - 
      - `T4 <t4-top-floorplan-clock.rst>`_
+   * - T5
+     - ``rme_top``
+     - routed two rounds, GDS, whole sign-off run
+     - -119.2
+     - -5,541 (flow)
+     - -1.5 (FF)
+     - 0 (global); 1,564 router violations
+     - markers in 8 rules
+     - 2,171
+     - `T5 <t5-top-routed.rst>`_

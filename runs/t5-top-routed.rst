@@ -84,3 +84,75 @@ within the session, it was run again on twelve threads for two rounds only
 1,564 after the second. The partition's routing converged from 4,971 in
 seven rounds (run P5), so the top's would need a full run of about an hour
 and a half.
+
+Final stage and sign-off
+------------------------
+
+The final stage merged the partition's GDS of run P5 and reported, with the
+flow's constraints and extracted parasitics, setup WNS -119.2 ps and TNS
+-5,541 ps. The clock edits had named each new buffer and its output net
+alike, which a Verilog netlist does not allow, so the first whole sign-off
+run stopped in yosys on every check that reads the netlist. The ECO
+``make top-eco-names`` renamed the 95 nets on the routed database, and the
+flow now names them apart. The whole run that followed (``signoff run
+signoff/rme_top.toml``, 21 minutes on twelve threads)::
+
+    SIGNOFF FAIL rme_top (not signed off): 18 passed; failed: rtl, structure, macros, routing,
+    ir, drc, lvs, slack, clocks, electrical, levels, record
+    figures: ... cell_area_um2=2171.1 wire_length_um=3.175e+05 power_mw=50.047
+    setup_slack_ns=-0.11922 hold_slack_ns=-0.001521
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Result
+     - Cause
+   * - slack
+     - setup -119.2 ps at SS (177 endpoints), hold -1.5 ps at FF (2)
+     - SRAM clocks late into the counters' read-and-add; a scan path left by
+       the repair
+   * - clocks
+     - port skew 63.5 ps at SS at ``u_engine.hold_q[53]`` (limit 41.7)
+     - one leaf that the port step did not move
+   * - electrical
+     - slew 487.5 ps on the ``scan_in[3]`` port net (limit 320)
+     - the scan pins sit on the south edge, 140 um from the partitions'
+       north-edge scan inputs
+   * - ir
+     - 3.99% on VDD, 5.60% on VSS at the counter files (limit 2.0%)
+     - the column's grid and the bumps over it do not carry four two-port
+       macros
+   * - routing, drc, lvs
+     - 1,564 router violations, spacing markers, 98 shorts
+     - detailed routing stopped after two rounds
+   * - macros
+     - 12 differences in the partition's LEF
+     - the top was placed on the placed partition's abstract
+   * - rtl
+     - 72 of 2,610 registers' next states differ from the RTL
+     - not traced yet
+   * - structure
+     - 18 constant outputs and 4 unread inputs not listed
+     - reserved event bits and the AXI byte offset, now listed under
+       ``[[allow]]`` with their reasons
+   * - levels
+     - no run of the partition had judged its GDS
+     - rebuilding the partition's final stage for the hand-off views wrote
+       its GDS anew; the signed-off GDS was restored and the target now
+       takes the files as they stand
+   * - record
+     - no row for the top in ``runs/signoff.csv``
+     - the next run records it
+
+Passed: placement, grid, design, bench, coverage, mutants, gatesim,
+equivalence, crossings, parasitics, constrained, exceptions, sdc, corners,
+power, size, lock and goals. The own scripts on the sign-off outputs of both
+levels: scan shift through all 16 chains of the routed top passes (86.6 s),
+SLVT share 15.0% at the top and 11.7% in the partition, the partitions'
+flops within 20 ps of the top's mean at SS and FF (``make level-skew``), but
+the cfg_clk bridge is 37.0 ps late at SS and ``u_cfg.irq`` 56.7 ps early
+(limit 30). Flat timing (``make flat-timing``) fails setup by 265 ps at SS on
+the access bus from ``u_engine`` to the far partitions' input registers,
+paths that the top, timed with the partition's view, did not see failing;
+that gap is the next thing to explain.

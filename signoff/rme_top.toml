@@ -50,6 +50,17 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops and chains are inserted after synthesis"
 
+# Outputs that the interface fixes and inputs that it leaves unread
+[[allow]]
+what = "constant_output"
+names = ["ev_data[0]", "ev_data[1]", "ev_data[2]", "ev_data[3]", "ev_data[4]", "ev_data[5]", "ev_data[6]", "ev_data[7]", "ev_data[8]", "ev_data[9]", "ev_data[10]", "ev_data[11]", "ev_data[12]", "ev_data[13]", "ev_data[14]", "ev_data[31]", "s_axi_bresp[0]", "s_axi_rresp[0]"]
+reason = "bits 14:0 of an event word are reserved as zero and bit 31 of its kind is zero for the five kinds in use; a response is OKAY or SLVERR, whose low bit is zero"
+
+[[allow]]
+what = "unread_input"
+names = ["s_axi_araddr[0]", "s_axi_araddr[1]", "s_axi_awaddr[0]", "s_axi_awaddr[1]"]
+reason = "the registers are 32-bit words, so the slave ignores address bits 1:0"
+
 [[crossing]]
 scheme = "reset"
 from = ["rst_n", "cfg_rst_n"]
