@@ -13,3 +13,18 @@ rme_part,setup_slack_ns,0.013202
 rme_part,synth_cells,12913
 rme_part,timed_endpoints,13594
 rme_part,wire_length_um,117347
+rme_top,bench_latency_cycles,17
+rme_top,bench_lookups_gps,1.1905
+rme_top,cell_area_um2,2171.09
+rme_top,core_area_um2,65696.5
+rme_top,die_area_um2,66928.8
+rme_top,excepted_endpoints,16
+rme_top,exceptions,4
+rme_top,hold_slack_ns,-0.001521
+rme_top,max_delays_ns,10.8333
+rme_top,period_ns,0.833333
+rme_top,power_mw,173.604
+rme_top,setup_slack_ns,-0.119215
+rme_top,synth_cells,10641
+rme_top,timed_endpoints,11688
+rme_top,wire_length_um,317503

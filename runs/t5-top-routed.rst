@@ -156,3 +156,11 @@ the cfg_clk bridge is 37.0 ps late at SS and ``u_cfg.irq`` 56.7 ps early
 the access bus from ``u_engine`` to the far partitions' input registers,
 paths that the top, timed with the partition's view, did not see failing;
 that gap is the next thing to explain.
+
+With every miss in ``signoff/pending``, the two ``[[allow]]`` entries and the
+partition's signed-off GDS back in place, the whole run was repeated with
+``--record`` (26 minutes), which wrote the top's figures to
+``runs/signoff.csv``::
+
+    SIGNOFF OPEN rme_top (not signed off): 20 passed; open: rtl, macros, routing, ir, drc,
+    lvs, slack, clocks, electrical

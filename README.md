@@ -14,8 +14,8 @@ The design is **not signed off**. The search partition is: its whole
 `signoff` run gives `SIGNOFF PASS rme_part` with 28 checks (run P5: setup
 +13.2 ps at SS, hold +12.7 ps at FF, static drop 0.61% and 0.50% against the
 partition's 1.0%, clock slew 35.2 ps at TT). The top is routed to GDS on
-the partition of run P5 and judged by whole `signoff` runs (run T5), which
-fail: detailed routing was stopped after two rounds with 1,564 violations,
+the partition of run P5 and judged by whole `signoff` runs (run T5): `SIGNOFF
+OPEN rme_top` with 20 checks passed and nine open. Detailed routing was stopped after two rounds with 1,564 violations,
 setup misses by 119 ps at SS on the counter files' read-and-add, and the
 static drop at the counter files is 3.99% and 5.60% against 2.0%. Every miss
 stands in `signoff/pending` with its figure and cause.
