@@ -86,13 +86,14 @@ handoff-part: $(PART_VIEWS)/rme_part_slow.lib $(PART_VIEWS)/rme_part_fast.lib $(
 
 TOP_VIEW_RUN = $(TOP_LATE_FLOW) run RUN_SCRIPT=flow/scripts/top_views.tcl VIEW_DIR=$(abspath $(HANDOFF))/rme_top
 
+# The netlist comes from the database, after any ECO on it.
 handoff-top: $(TOP_FINAL)/6_final.gds
 	mkdir -p $(HANDOFF)/rme_top
 	$(TOP_VIEW_RUN) VIEW_CORNER=slow RUN_LOG_NAME_STEM=views_slow
 	$(TOP_VIEW_RUN) VIEW_CORNER=typ RUN_LOG_NAME_STEM=views_typ
 	$(TOP_VIEW_RUN) VIEW_CORNER=fast RUN_LOG_NAME_STEM=views_fast
 	cp $(TOP_FINAL)/6_final.gds $(HANDOFF)/rme_top/rme_top.gds
-	cp $(TOP_FINAL)/6_final.v $(HANDOFF)/rme_top/rme_top.v
+	ODB=$(TOP_FINAL)/6_final.odb NETLIST=$(HANDOFF)/rme_top/rme_top.v $(OPENROAD) scripts/scan/write_netlist.tcl
 	for corner in SS TT FF; do \
 		cp build/signoff/rme_top/parasitics/$$corner.spef $(HANDOFF)/rme_top/rme_top_$$corner.spef; done
 	for mode in func shift; do \
