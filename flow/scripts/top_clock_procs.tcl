@@ -1,4 +1,4 @@
-# Clock arrival and clock buffer helpers of the top's tree
+# Clock arrival and clock buffer procedures of the top's tree
 
 # Arrival of a clock at a pin and corner in ps, midway between early and late
 # The vertex's paths are read as they stand, so the property query first
