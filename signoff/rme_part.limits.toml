@@ -26,3 +26,8 @@ name = "*"
 modes = ["shift"]
 period_ns = 10.0
 uncertainty_ns = [0.008, 0.025]
+
+# Outline at RTL freeze: 76.03 um x 139.32 um at 51% utilization
+[[goal]]
+figure = "die_area_um2"
+max = 10593

@@ -71,3 +71,8 @@ min = 1.19
 [[goal]]
 figure = "bench_latency_cycles"
 max = 20
+
+# Outline at RTL freeze: 409.05 um x 163.62 um, from the partition's 51% utilization
+[[goal]]
+figure = "die_area_um2"
+max = 66929
