@@ -24,7 +24,10 @@ module rme_events (
   localparam int PLACES = DEPTH - 1;
 
   logic [2:0]  count;
-  logic [31:0] words [PLACES];
+
+  // Packed, so that synthesis never infers a memory and widens it, which
+  // renamed the word registers apart from the RTL's.
+  logic [PLACES-1:0][31:0] words;
 
   // places of the candidates
   logic [2:0] base;

@@ -17,7 +17,8 @@ module rme_priority_encoder
   logic [GROUPS-1:0]    group_any;
   logic [3:0]           group_lowest [GROUPS];
   logic [GROUPS-1:0]    group_any_q;
-  logic [3:0]           group_lowest_q [GROUPS];
+  // packed, to keep synthesis from inferring a memory
+  logic [GROUPS-1:0][3:0] group_lowest_q;
   logic [7:0]           first;
 
   assign padded = {{(GROUPS*16-RULES){1'b0}}, bitmap};
