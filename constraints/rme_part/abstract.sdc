@@ -8,4 +8,8 @@ set clk_period 833.333
 create_clock -name clk -period $clk_period [get_ports clk]
 set_propagated_clock [all_clocks]
 
+# The top's partition clock buffers give 9 to 15 ps at the clk pins. Data
+# inputs get their slews in the view's check tables.
+set_input_transition 12 [get_ports clk]
+
 source constraints/derates.sdc
