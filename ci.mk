@@ -3,7 +3,9 @@
 CI_OUT ?= build/ci
 SIGNOFF_CORES ?= 8
 PART_PLACED = $(PART_HOME)/results/asap7/rme_part/base/3_place.odb
-TOP_SYNTH = $(TOP_HOME)/results/asap7/rme_top/base/1_2_yosys.v
+CI_PART_VIEWS = $(CI_OUT)/part_views
+CI_TOP_HOME = $(CI_OUT)/rme_top
+CI_TOP_SYNTH = $(CI_TOP_HOME)/results/asap7/rme_top/base/1_2_yosys.v
 
 .PHONY: ci ci-model ci-function ci-layout ci-early part-check-supply part-check-supply-fault
 
@@ -29,9 +31,38 @@ part-check-supply-fault: part-place
 	! ODB=$(PART_HOME)/supply_cut.odb $(OPENROAD) scripts/check_supplies.tcl
 
 # Constraints and taps of every level
-ci-early: part-place top-synth
+ci-early: part-place $(CI_TOP_SYNTH)
 	signoff run signoff/rme_part.toml --early $(PART_PLACED) --out $(CI_OUT)/rme_part.early -j $(SIGNOFF_CORES)
-	signoff run signoff/rme_top.toml --early $(TOP_SYNTH) --out $(CI_OUT)/rme_top.early -j $(SIGNOFF_CORES)
+	signoff run signoff/rme_top.toml --early $(CI_TOP_SYNTH) --out $(CI_OUT)/rme_top.early -j $(SIGNOFF_CORES)
+
+# The top's netlist for the early check
+# CI has no routed partition, so the top is synthesized here against views
+# of the placed partition, written one corner a session. The layout flow
+# takes the routed partition's views instead.
+CI_VIEW_FLOW = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+	DESIGN_CONFIG=flow/rme_part/config.mk \
+	WORK_HOME=$(PART_HOME) \
+	NUM_CORES=$(NUM_CORES) \
+	LOG_DIR=$(abspath $(CI_PART_VIEWS))/logs \
+	RUN_SCRIPT=flow/scripts/top_abstract.tcl \
+	ABSTRACT_DIR=$(CI_PART_VIEWS) \
+	ABSTRACT_ODB=$(PART_PLACED) \
+	ABSTRACT_SDC=$(PART_HOME)/results/asap7/rme_part/base/3_place.sdc
+
+$(CI_PART_VIEWS)/rme_part_slow.lib: $(PART_PLACED) flow/scripts/top_abstract.tcl
+	$(CI_VIEW_FLOW) ABSTRACT_CORNER=slow RUN_LOG_NAME_STEM=views_slow run
+
+$(CI_PART_VIEWS)/rme_part_fast.lib: $(PART_PLACED) flow/scripts/top_abstract.tcl
+	$(CI_VIEW_FLOW) ABSTRACT_CORNER=fast RUN_LOG_NAME_STEM=views_fast run
+
+$(CI_TOP_SYNTH): $(CI_PART_VIEWS)/rme_part_slow.lib $(CI_PART_VIEWS)/rme_part_fast.lib
+	TMPDIR=/tmp $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+		DESIGN_CONFIG=flow/rme_top/config.mk \
+		WORK_HOME=$(CI_TOP_HOME) \
+		NUM_CORES=$(NUM_CORES) \
+		DONT_USE_CELLS='$(DONT_USE)' \
+		PART_VIEWS=$(CI_PART_VIEWS) \
+		synth
 
 $(PART_PLACED):
 	$(MAKE) --no-print-directory part-place

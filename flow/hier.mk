@@ -108,3 +108,18 @@ level-skew-fault:
 		$(HIER_STA) scripts/level_skew.tcl >$(HIER_HOME)/fault_level_skew.log 2>&1
 	grep -h '^level_clock_skew' $(HIER_HOME)/fault_level_skew.log
 	grep -q '^level_clock_skew SS group u_part[0-3] .* offset 0\.[0-9]* ns limit .* FAIL' $(HIER_HOME)/fault_level_skew.log
+
+# Static drop of both levels added per rail
+IR_PART_REPORT ?= build/signoff/rme_part/report.json
+IR_TOP_REPORT ?= build/signoff/rme_top/report.json
+
+.PHONY: ir-sum ir-sum-fault
+
+ir-sum:
+	IR_PART_REPORT=$(IR_PART_REPORT) IR_TOP_REPORT=$(IR_TOP_REPORT) tclsh scripts/ir_sum.tcl
+
+# The sum has to fail with the partition's VDD drop raised to 2.9%.
+ir-sum-fault:
+	mkdir -p $(HIER_HOME)
+	sed 's/"text": "[0-9.]* % (at most 1)/"text": "2.9 % (at most 1)/' $(IR_PART_REPORT) >$(HIER_HOME)/part_report_raised.json
+	! IR_PART_REPORT=$(HIER_HOME)/part_report_raised.json IR_TOP_REPORT=$(IR_TOP_REPORT) tclsh scripts/ir_sum.tcl

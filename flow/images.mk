@@ -21,5 +21,5 @@ images:
 	ODB=$(TOP_HOME)/results/asap7/rme_top/base/$(IMAGE_STAGE).odb DEF=$(abspath $(TOP_HOME)/images/rme_top.def) \
 		$(OPENROAD) scripts/write_def.tcl
 	klayout -zz -r scripts/layout_image.py -rd def=$(abspath $(TOP_HOME)/images/rme_top.def) \
-		-rd lefs="$(CELL_LEFS) $(PLATFORM_LEF)/fakeram7_256x34.lef $(PLATFORM_LEF)/fakeregfile_128x64.lef $(abspath $(TOP_HOME)/abstract/rme_part.lef)" \
+		-rd lefs="$(CELL_LEFS) $(PLATFORM_LEF)/fakeram7_256x34.lef $(PLATFORM_LEF)/fakeregfile_128x64.lef $(abspath $(TOP_PART_VIEWS)/rme_part.lef)" \
 		-rd png=runs/images/rme_top_$(IMAGE_STAGE).png -rd pixels=$(IMAGE_PIXELS) -rd wires=false

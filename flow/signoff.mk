@@ -41,6 +41,8 @@ own-checks: signoff-part signoff-top
 	$(call record,scan_shift,$(MAKE) --no-print-directory scan-shift SCAN_STAGE=6_final)
 	$(call record,scan_shift_top,$(MAKE) --no-print-directory scan-shift-top SCAN_STAGE=6_final)
 	$(call record,scan_shift_fault,$(MAKE) --no-print-directory scan-shift-fault SCAN_STAGE=6_final)
+	$(call record,ir_sum,$(MAKE) --no-print-directory ir-sum)
+	$(call record,ir_sum_fault,$(MAKE) --no-print-directory ir-sum-fault)
 	$(call record,four_state,$(MAKE) --no-print-directory four-state)
 	$(call record,four_state_fault,$(MAKE) --no-print-directory four-state-fault)
 	$(call record,slvt_share,$(MAKE) --no-print-directory vt-check)

@@ -94,15 +94,19 @@ export SCAN_CHAINS = clk {12 13 14} cfg_clk {15}
 export SCAN_PORT_BUFFER = BUFx2_ASAP7_75t_L
 
 # Clock tree
-# The SRAM clock pins leave the net before the tree is built and hang on the
-# register tree after it. The partitions stay on the tree as macro sinks, and
-# their views give the insertion delay that the tree allows for. Clock wires
-# are estimated on M5, where the router keeps them. Branches to the port
-# strip run around the macro columns, so long wires get a buffer every 50 um.
+# The SRAM and partition clock pins leave the net before the tree is built.
+# After it, the SRAMs get a trunk of their own that clocks them ahead of the
+# registers' mean, and the partitions one that delivers each clock pin early
+# by the insertion delay of the partition's view. Clock wires are estimated
+# on M5, where the router keeps them. Branches to the port strip run around
+# the macro columns, so long wires get a buffer every 50 um; the clock net
+# repair runs after the tree step, so that its buffers can be kept off the
+# partitions.
 export LAYER_PARASITICS_FILE = flow/scripts/stage_setup.tcl
 export PRE_CTS_TCL = flow/scripts/top_pre_cts.tcl
 export TOP_SRAM_MASTERS = fakeram7_256x34 fakeregfile_128x64
-export CTS_ARGS = -sink_clustering_enable -repair_clock_nets \
+export TOP_SRAM_CLOCK_LEAD = 50
+export CTS_ARGS = -sink_clustering_enable \
 	-buf_list {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L} \
 	-sink_clustering_size 16 -sink_clustering_max_diameter 25 -distance_between_buffers 50
 export CLOCK_WIRE_LAYER = M5

@@ -7,41 +7,31 @@ OPENROAD ?= openroad -no_init -no_splash -threads $(NUM_CORES) -exit
 DONT_USE ?= *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_*
 
 TOP_HOME ?= build/rme_top
-TOP_VIEWS = $(TOP_HOME)/abstract
 TOP_RESULTS = $(TOP_HOME)/results/asap7/rme_top/base
+
+# Every stage reads the routed partition's LEF and Liberty, so that the top is
+# placed on the layout that it is signed off with.
+TOP_PART_VIEWS ?= $(PART_HOME)/abstract
+TOP_PART_RESULTS = $(PART_HOME)/results/asap7/rme_part/base
+TOP_PART_GDS ?= $(TOP_PART_RESULTS)/6_final.gds
+
+# Thread counts are pinned, since a run repeats exactly only at a fixed
+# count. Detailed routing takes most of the top's time and gets more.
+TOP_CORES ?= 8
+TOP_ROUTE_CORES ?= 12
 
 TOP_FLOW = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 	DESIGN_CONFIG=flow/rme_top/config.mk \
 	WORK_HOME=$(TOP_HOME) \
-	NUM_CORES=$(NUM_CORES) \
+	NUM_CORES=$(TOP_CORES) \
 	DONT_USE_CELLS='$(DONT_USE)' \
-	PART_VIEWS=$(TOP_VIEWS)
+	PART_VIEWS=$(TOP_PART_VIEWS) \
+	TOP_PART_GDS=$(abspath $(TOP_PART_GDS))
 
-# Partition views
-# LEF and Liberty of the placed partition, one corner a session, through the
-# partition's own configuration so that its libraries come along.
-TOP_PART_RESULTS = $(PART_HOME)/results/asap7/rme_part/base
-TOP_VIEW_FLOW = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
-	DESIGN_CONFIG=flow/rme_part/config.mk \
-	WORK_HOME=$(PART_HOME) \
-	NUM_CORES=$(NUM_CORES) \
-	LOG_DIR=$(abspath $(TOP_VIEWS))/logs \
-	RUN_SCRIPT=flow/scripts/top_abstract.tcl \
-	ABSTRACT_DIR=$(TOP_VIEWS) \
-	ABSTRACT_ODB=$(TOP_PART_RESULTS)/3_place.odb \
-	ABSTRACT_SDC=$(TOP_PART_RESULTS)/3_place.sdc
-
-.PHONY: top-views top-synth top-floorplan top-place top-check top-check-fault \
+.PHONY: top-views top-bumps top-synth top-floorplan top-place top-check top-check-fault \
 	top-timing top-clean
 
-$(TOP_VIEWS)/rme_part_slow.lib $(TOP_VIEWS)/rme_part.lef &: $(TOP_PART_RESULTS)/3_place.odb \
-		flow/scripts/top_abstract.tcl
-	$(TOP_VIEW_FLOW) ABSTRACT_CORNER=slow RUN_LOG_NAME_STEM=views_slow run
-
-$(TOP_VIEWS)/rme_part_fast.lib: $(TOP_PART_RESULTS)/3_place.odb flow/scripts/top_abstract.tcl
-	$(TOP_VIEW_FLOW) ABSTRACT_CORNER=fast RUN_LOG_NAME_STEM=views_fast run
-
-top-views: $(TOP_VIEWS)/rme_part_slow.lib $(TOP_VIEWS)/rme_part_fast.lib $(TOP_VIEWS)/rme_part.lef
+top-views: $(TOP_PART_VIEWS)/rme_part_slow.lib $(TOP_PART_VIEWS)/rme_part_fast.lib
 
 # Flow stages
 top-synth: top-views
@@ -71,18 +61,9 @@ top-timing: top-place
 		MODE_SDC=constraints/rme_top/func.sdc
 
 # Clock tree, routing and final stage
-# These stages read the routed partition's views and merge its GDS. They run
-# the flow's steps directly, so that newer partition views or RTL do not
-# send the top back through synthesis and placement.
-TOP_PART_VIEWS ?= $(PART_HOME)/abstract
-TOP_PART_GDS ?= $(TOP_PART_RESULTS)/6_final.gds
-TOP_LATE_FLOW = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
-	DESIGN_CONFIG=flow/rme_top/config.mk \
-	WORK_HOME=$(TOP_HOME) \
-	NUM_CORES=$(NUM_CORES) \
-	DONT_USE_CELLS='$(DONT_USE)' \
-	PART_VIEWS=$(TOP_PART_VIEWS) \
-	TOP_PART_GDS=$(abspath $(TOP_PART_GDS))
+# These stages run the flow's steps directly, so that newer partition views
+# or RTL do not send the top back through synthesis and placement.
+TOP_LATE_FLOW = $(TOP_FLOW)
 TOP_CTS_HOOKS = flow/scripts/top_pre_cts.tcl flow/scripts/top_post_cts.tcl \
 	flow/scripts/top_clock_balance.tcl flow/scripts/top_clock_ports.tcl \
 	flow/scripts/top_clock_procs.tcl flow/scripts/top_clock_report.tcl
@@ -94,7 +75,7 @@ $(TOP_RESULTS)/4_cts.odb: $(TOP_RESULTS)/3_place.odb $(TOP_CTS_HOOKS) \
 	$(TOP_LATE_FLOW) do-cts
 
 $(TOP_RESULTS)/5_route.odb: $(TOP_RESULTS)/4_cts.odb flow/scripts/top_align_partitions.tcl
-	$(TOP_LATE_FLOW) do-route
+	$(TOP_LATE_FLOW) NUM_CORES=$(TOP_ROUTE_CORES) do-route
 
 $(TOP_RESULTS)/6_final.gds: $(TOP_RESULTS)/5_route.odb $(TOP_PART_GDS)
 	$(TOP_LATE_FLOW) do-finish
@@ -133,3 +114,8 @@ top-eco-names: $(TOP_RESULTS)/6_final.gds
 	cp $(TOP_RESULTS)/6_final.odb $(TOP_RESULTS)/6_final_before_names.odb
 	ODB=$(TOP_RESULTS)/6_final_before_names.odb OUT=$(TOP_RESULTS)/6_final.odb \
 		$(OPENROAD) scripts/eco_net_names.tcl
+
+# Feed points of the bump model, generated from the top's power grid into
+# the sign-off configuration, which is committed with its generator
+top-bumps: $(TOP_RESULTS)/2_floorplan.odb
+	ODB=$(TOP_RESULTS)/2_floorplan.odb OUT=signoff/rme_top.bumps.toml $(OPENROAD) scripts/bump_sources.tcl

@@ -60,6 +60,11 @@ proc net_driver_point {net} {
 }
 
 set moved [relocate_clock_buffers [[$block findBTerm clk] getNet] 0]
+
+# Long clock wires get their buffers only now. Placed by the tree step, they
+# fell over P0, where the legalizer could not find a site (run T6).
+repair_clock_nets
+puts "Moved [move_off_partitions] cells off the partitions"
 detailed_placement
 estimate_parasitics -placement
 puts "Moved $moved clock buffers onto their branches"
@@ -167,10 +172,126 @@ while {[partition_lateness $partition_pins $insertion] > 10.0 && $stages < 8} {
 puts [format "Register tree: %d delay stages, partitions at least %+.1f ps from their target" $stages \
   [partition_lateness $partition_pins $insertion]]
 
+# SRAM clock trunk
+# The action SRAM and the counter files are clocked ahead of the registers,
+# so that their reads launch early for the counters' add-and-forward path
+# and their inputs get more hold time. Fed from above a leaf of the register
+# tree, they came out 50 to 100 ps after the mean, behind the long branch
+# nets over the column (run T5). They get a trunk of their own from the pin
+# buffer, ahead of the register tree's delay stages: a driver beside the
+# pin, delay stages in the column until the macros reach their target, and
+# a buffer beside each macro, sized to it. The spine at the pin is crowded,
+# so only the driver stands there.
+set sram_target [expr {[clock_mean clk] - $::env(TOP_SRAM_CLOCK_LEAD)}]
+set sram_pins {}
+foreach entry $::macro_clock_pins {
+  lassign $entry inst_name pin_name
+  dict lappend sram_pins $inst_name [[$block findInst $inst_name] findITerm $pin_name]
+}
+set sram_xs {}
+set sram_ys {}
+dict for {inst_name iterms} $sram_pins {
+  foreach iterm $iterms {
+    lassign [iterm_centre $iterm] x y
+    lappend sram_xs $x
+    lappend sram_ys $y
+  }
+}
+set sram_x [expr {[tcl::mathop::+ {*}$sram_xs] / [llength $sram_xs]}]
+set sram_y [expr {[tcl::mathop::+ {*}$sram_ys] / [llength $sram_ys]}]
+set sram_trunk [add_clock_buffer clk_sram_trunk BUFx16f_ASAP7_75t_L $clock_net \
+  [expr {$pin_x - 1.0}] [expr {$core_y1 - 1.5}]]
+set sram_root [add_clock_buffer clk_sram_root BUFx16f_ASAP7_75t_L [[$sram_trunk findITerm Y] getNet] \
+  $sram_x $sram_y]
+set sram_last {}
+dict for {inst_name iterms} $sram_pins {
+  set xs [lmap iterm $iterms { lindex [iterm_centre $iterm] 0 }]
+  set ys [lmap iterm $iterms { lindex [iterm_centre $iterm] 1 }]
+  set name [string map {. _ [ _ ] ""} $inst_name]_clock_buffer
+  set last [add_clock_buffer $name BUFx8_ASAP7_75t_L [[$sram_root findITerm Y] getNet] \
+    [expr {[tcl::mathop::+ {*}$xs] / [llength $xs]}] [expr {[tcl::mathop::+ {*}$ys] / [llength $ys]}]]
+  foreach iterm $iterms {
+    $iterm connect [[$last findITerm Y] getNet]
+  }
+  lappend sram_last $last [lindex $iterms 0]
+}
+estimate_parasitics -placement
+
+proc sram_lateness {last_buffers target} {
+  set late {}
+  foreach {last iterm} $last_buffers {
+    lappend late [expr {[clock_arrival_at [sta_pin $iterm] clk $::clock_corner] - $target}]
+  }
+  return $late
+}
+set stages 0
+set chain [[$sram_trunk findITerm Y] getNet]
+while {[tcl::mathfunc::min {*}[sram_lateness $sram_last $sram_target]] < -15.0 && $stages < 12} {
+  set stage [add_clock_buffer clk_sram_delay_$stages BUFx4_ASAP7_75t_L $chain \
+    $sram_x [expr {$sram_y + 0.27 * ($stages + 1)}]]
+  set chain [[$stage findITerm Y] getNet]
+  [$sram_root findITerm A] connect $chain
+  estimate_parasitics -placement
+  incr stages
+}
+foreach {last iterm} $sram_last {
+  set best ""
+  foreach candidate $candidates {
+    $last swapMaster [[ord::get_db] findMaster $candidate]
+    set error [expr {[clock_arrival_at [sta_pin $iterm] clk $::clock_corner] - $sram_target}]
+    if {$best eq "" || abs($error) < abs($best_error)} {
+      set best $candidate
+      set best_error $error
+    }
+  }
+  $last swapMaster [[ord::get_db] findMaster $best]
+  puts [format "SRAM clock %s: %s, %+.1f ps from the target of %.1f ps" \
+    [[$iterm getInst] getName] $best $best_error $sram_target]
+}
+puts [format "SRAM trunk: %d delay stages" $stages]
+
 # cfg_clk root delay
 # cfg_clk has a small tree over the AXI slave and would arrive well before
-# clk at the bridge. BUFx2 stages right after the pin bring its mean to the
-# clk mean; buffers scale across corners as the clk tree does.
+# clk at the bridge. BUFx2 stages right after the pin bring the bridge
+# registers of cfg_clk to those of clk; buffers scale across corners as the
+# clk tree does. Balanced on each clock's mean instead, the cfg_clk bridge
+# registers came out 37 ps late at SS once routed (run T5).
+set bridge {}
+foreach {from to} {cfg_clk clk clk cfg_clk} {
+  foreach path [find_timing_paths -from [get_clocks $from] -to [get_clocks $to] -group_path_count 100000 \
+      -endpoint_path_count 10 -unique_paths_to_endpoint] {
+    foreach pin [list [get_property $path startpoint] [get_property $path endpoint]] {
+      set cell [$pin instance]
+      if {[string match *DFF* [get_property $cell ref_name]] || [string match SDF* [get_property $cell ref_name]]} {
+        foreach clock_pin [get_pins -of_objects $cell -filter "is_clock==1"] {
+          dict set bridge [get_full_name $clock_pin] $clock_pin
+        }
+      }
+    }
+  }
+}
+
+# Mean arrival of cfg_clk's bridge registers less that of clk's, in ps
+proc bridge_offset {pins} {
+  set sums {clk 0.0 cfg_clk 0.0}
+  set counts {clk 0 cfg_clk 0}
+  foreach pin $pins {
+    foreach clock {clk cfg_clk} {
+      set arrival [clock_arrival_at $pin $clock $::clock_corner]
+      if {$arrival ne ""} {
+        dict set sums $clock [expr {[dict get $sums $clock] + $arrival}]
+        dict incr counts $clock
+      }
+    }
+  }
+  if {![dict get $counts clk] || ![dict get $counts cfg_clk]} {
+    utl::error FLW 913 "No bridge registers between clk and cfg_clk"
+  }
+  return [expr {[dict get $sums cfg_clk] / [dict get $counts cfg_clk] \
+    - [dict get $sums clk] / [dict get $counts clk]}]
+}
+
+set bridge_pins [dict values $bridge]
 set config_net [[$block findBTerm cfg_clk] getNet]
 set loads {}
 foreach iterm [$config_net getITerms] {
@@ -181,18 +302,32 @@ foreach iterm [$config_net getITerms] {
 lassign [iterm_centre [lindex [[$block findBTerm cfg_clk] getBPins] 0]] config_x
 set stages 0
 set chain_net $config_net
-while {[clock_mean clk] - [clock_mean cfg_clk] > 8.0 && $stages < 24} {
+set offset [bridge_offset $bridge_pins]
+while {$offset < 0.0 && $stages < 24} {
   set stage [add_clock_buffer cfg_clk_delay_$stages BUFx2_ASAP7_75t_L $chain_net \
     [expr {$config_x - 1.0}] [expr {$core_y1 - 2.0 - 0.27 * $stages}]]
+  set previous $chain_net
   set chain_net [[$stage findITerm Y] getNet]
   foreach iterm $loads {
     $iterm connect $chain_net
   }
   estimate_parasitics -placement
+  set next [bridge_offset $bridge_pins]
+  if {abs($next) > abs($offset)} {
+    foreach iterm $loads {
+      $iterm connect $previous
+    }
+    odb::dbInst_destroy $stage
+    odb::dbNet_destroy $chain_net
+    set chain_net $previous
+    estimate_parasitics -placement
+    break
+  }
+  set offset $next
   incr stages
 }
-puts [format "cfg_clk: %d delay stages, mean %.1f ps against clk %.1f ps" $stages \
-  [clock_mean cfg_clk] [clock_mean clk]]
+puts [format "cfg_clk: %d delay stages, bridge registers %+.1f ps from clk's, %d pins" $stages \
+  [bridge_offset $bridge_pins] [llength $bridge_pins]]
 
 remove_idle_clock_buffers
 global_connect

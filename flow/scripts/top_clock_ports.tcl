@@ -6,28 +6,47 @@ set ::clock_corner slow
 set block [ord::get_db_block]
 
 # Port registers
-# Their branches run to the west strip, the farthest point from the pin, so
-# a late leaf is fed from a net further up its branch and an early one gets
-# a buffer in front. Other registers on that leaf move with it. Clock gates
-# at the end of a port path are left out: moving one moves its whole branch.
+# The registers at the end of every path from an input or to an output, in
+# either clock, but for the scan ports, which the flow's constraints leave
+# free and so reach every scan flop. Taking only the lookup, result and
+# event ports left one of sign-off's port registers, u_engine.hold_q[53],
+# 63 ps off the mean (run T5). Branches to the west strip run farthest from
+# the pin, so a late leaf is fed from a net further up its branch and an
+# early one gets a buffer in front. Other registers on that leaf move with
+# it. Clock gates at the end of a port path are left out: moving one moves
+# its whole branch.
 proc port_register_pins {clock} {
-  set ports [expr {$clock eq "clk" ? {lk_* res_* ev_*} : {s_axi_* irq}}]
+  set scan_ports [get_ports {scan_* test_mode}]
+  set inputs [lmap port [all_inputs -no_clocks] {
+    if {$port in $scan_ports} continue
+    set port
+  }]
+  set outputs [lmap port [all_outputs] {
+    if {$port in $scan_ports} continue
+    set port
+  }]
   set pins {}
-  foreach path [find_timing_paths -from [get_ports $ports -filter "direction == input"] -path_delay max \
+  foreach path [find_timing_paths -from $inputs -path_delay max \
       -group_path_count 10000 -endpoint_path_count 1] {
     set inst [get_cells -of_objects [get_property $path endpoint]]
     if {[string match *DFF* [get_property $inst ref_name]] || [string match SDF* [get_property $inst ref_name]]} {
       lappend pins {*}[get_pins -of_objects $inst -filter "is_clock==1"]
     }
   }
-  foreach path [find_timing_paths -to [get_ports $ports -filter "direction == output"] -path_delay max \
+  foreach path [find_timing_paths -to $outputs -path_delay max \
       -group_path_count 10000 -endpoint_path_count 1] {
     set start [get_property $path startpoint]
     if {[get_property $start is_clock]} {
       lappend pins $start
     }
   }
-  return [lsort -unique $pins]
+  set clocked {}
+  foreach pin [lsort -unique $pins] {
+    if {[clock_arrival_at $pin $clock $::clock_corner] ne ""} {
+      lappend clocked $pin
+    }
+  }
+  return $clocked
 }
 
 proc leaf_offset {leaf clock pins mean} {

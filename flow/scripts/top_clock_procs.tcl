@@ -97,3 +97,40 @@ proc remove_idle_clock_buffers {} {
     }
   }
 }
+
+# Cells over a partition, moved to the nearest place where rows exist
+# The column's east edge, the spine over the partitions and the east end
+# have rows, the partitions and the channels between them have none. The
+# legalizer finds the site from there.
+proc move_off_partitions {} {
+  set block [ord::get_db_block]
+  set partitions {}
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] eq "rme_part"} {
+      lappend partitions [$inst getBBox]
+    }
+  }
+  set west [tcl::mathfunc::min {*}[lmap box $partitions { $box xMin }]]
+  set east [tcl::mathfunc::max {*}[lmap box $partitions { $box xMax }]]
+  set north [tcl::mathfunc::max {*}[lmap box $partitions { $box yMax }]]
+  set margin [ord::microns_to_dbu 10.0]
+  set moved 0
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock] || [$inst isFixed]} {
+      continue
+    }
+    set box [$inst getBBox]
+    set x [expr {([$box xMin] + [$box xMax]) / 2}]
+    set y [expr {([$box yMin] + [$box yMax]) / 2}]
+    if {$x < $west - $margin || $x > $east || $y > $north} {
+      continue
+    }
+    set moves [list [list [expr {$north - $y}] $x [expr {$north + [$box getDY]}]] \
+      [list [expr {$x - $west + $margin}] [expr {$west - $margin - [$box getDX]}] $y] \
+      [list [expr {$east - $x}] [expr {$east + [$box getDX]}] $y]]
+    lassign [lindex [lsort -integer -index 0 $moves] 0] distance new_x new_y
+    $inst setLocation $new_x $new_y
+    incr moved
+  }
+  return $moved
+}

@@ -218,8 +218,12 @@ fence encoder $part_x0 $part_y1 $encoder_x1 $encoder_y1 [block_cells {u_priority
 # Pins
 # Lookups enter beside the column's north end and results leave beside the
 # action SRAM. The AXI pins stand over the slave, the clocks at the middle of
-# the spine and the events at its east end in bit order. Each partition's
-# scan pins sit on the south edge under it, joined on M7 across it.
+# the spine and the events at its east end in bit order. Every scan pin sits
+# on the south edge under the column. Under a partition, a scan net could
+# cross it only on M7 with no buffer, and the port's driver then gave a
+# slew of 487 ps at the far side (run T5). Through the column and the spine
+# the nets can be buffered, and the pins keep their place when the
+# partitions narrow.
 proc port_names { pattern } {
   set names {}
   foreach port [get_ports $pattern] {
@@ -251,25 +255,8 @@ set event_pins [concat ev_valid [lsort -dictionary [port_names ev_data*]]]
 set_io_pin_constraint -pin_names $event_pins -group -order \
   -region right:[edge_range [expr { $part_y1 + 2.0 }] [expr { $core_y1 - 1.0 }]]
 
-set south_limit [expr { 0.9 * $die_width - 1.0 }]
-set index 0
-foreach inst $partitions {
-  set box [$inst getBBox]
-  set chains {}
-  foreach j {0 1 2} {
-    set chain [expr { 3 * $index + $j }]
-    lappend chains scan_in\[$chain\] scan_out\[$chain\]
-  }
-  set x0 [expr { [ord::dbu_to_microns [$box xMin]] + 1.0 }]
-  set x1 [expr { min([ord::dbu_to_microns [$box xMax]] - 1.0, $south_limit) }]
-  set_io_pin_constraint -pin_names $chains -region bottom:[edge_range $x0 $x1]
-  incr index
-}
-set top_scan_pins {scan_en test_mode}
-foreach chain {12 13 14 15} {
-  lappend top_scan_pins scan_in\[$chain\] scan_out\[$chain\]
-}
-set_io_pin_constraint -pin_names $top_scan_pins \
+set scan_pins [concat scan_en test_mode [port_names scan_in*] [port_names scan_out*]]
+set_io_pin_constraint -pin_names $scan_pins \
   -region bottom:[edge_range [expr { $core_x0 + 1.0 }] [expr { $column_x1 - 1.0 }]]
 
 # Partition blockages
