@@ -123,3 +123,17 @@ ir-sum-fault:
 	mkdir -p $(HIER_HOME)
 	sed 's/"text": "[0-9.]* % (at most 1)/"text": "2.9 % (at most 1)/' $(IR_PART_REPORT) >$(HIER_HOME)/part_report_raised.json
 	! IR_PART_REPORT=$(HIER_HOME)/part_report_raised.json IR_TOP_REPORT=$(IR_TOP_REPORT) tclsh scripts/ir_sum.tcl
+
+# Scan pins of the partition, behind the top's two-cycle paths through them
+SCAN_PATHS = FLOW_HOME=$(FLOW_HOME) SCAN_NETLIST=build/signoff/rme_part/layout/final.v \
+	SCAN_SDC=constraints/rme_part/flow.sdc
+
+.PHONY: scan-paths scan-paths-fault
+
+scan-paths:
+	$(SCAN_PATHS) SCAN_CONTROL=scan_en $(HIER_STA) scripts/check_scan_paths.tcl
+
+# The check has to fail when told that test_mode, which drives no SE pin,
+# is the scan enable.
+scan-paths-fault:
+	! $(SCAN_PATHS) SCAN_CONTROL=test_mode $(HIER_STA) scripts/check_scan_paths.tcl

@@ -41,6 +41,8 @@ own-checks: signoff-part signoff-top
 	$(call record,scan_shift,$(MAKE) --no-print-directory scan-shift SCAN_STAGE=6_final)
 	$(call record,scan_shift_top,$(MAKE) --no-print-directory scan-shift-top SCAN_STAGE=6_final)
 	$(call record,scan_shift_fault,$(MAKE) --no-print-directory scan-shift-fault SCAN_STAGE=6_final)
+	$(call record,scan_paths,$(MAKE) --no-print-directory scan-paths)
+	$(call record,scan_paths_fault,$(MAKE) --no-print-directory scan-paths-fault)
 	$(call record,ir_sum,$(MAKE) --no-print-directory ir-sum)
 	$(call record,ir_sum_fault,$(MAKE) --no-print-directory ir-sum-fault)
 	$(call record,four_state,$(MAKE) --no-print-directory four-state)

@@ -13,6 +13,7 @@ set scan_control_delay 0
 set scan_share 0.3
 
 source constraints/rme_top/common.sdc
+source constraints/rme_top/scan_func.sdc
 
 # Scan controls into the partitions
 # Both sign-off modes hold scan_en and test_mode by case analysis, and they
