@@ -217,3 +217,56 @@ top-level bench ``tb/rme_tb.sv``, and the others are flow runs.
        branches, and ``cfg_clk`` and the port registers are balanced by
        script after the tree.
      - Runs T3 to T5; the cross-level skew report
+   * - 23
+     - The partitions' timing views wrote each input's setup and hold check
+       as one value, taken with a sharp edge and without derates. The access
+       bus reaches P2 and P3 with slews of 0.5 to 1.0 ns, behind which the
+       partitions' input hold buffers are up to 310 ps slower, so the top on
+       the views saw +58.5 ps where flat timing saw -265.0 ps.
+     - serious
+     - The views carry derated check tables by input slew and the kit's
+       320 ps slew limit on every input, so that repair at the top buffers
+       the spine. Views and flat timing then agree within 8 ps.
+     - The comparison in run T6's record; ``make flat-timing``
+   * - 24
+     - The action SRAM and counter files were clocked from above a leaf of
+       the register tree and arrived 50 ps after the register mean, so the
+       counters' read-and-add missed setup by 119 ps.
+     - serious
+     - The SRAMs get a clock trunk of their own from the pin buffer,
+       sized to 50 ps ahead of the register mean.
+     - Run T6 (slack at SS, ``top_srams`` in ``make level-skew``)
+   * - 25
+     - Scan pins on the south edge under each partition joined its north
+       pins only across it on M7, where no buffer can stand; one such net had
+       a slew of 487 ps.
+     - major
+     - Every scan pin stands under the column, so its net can be buffered
+       in the column and the spine. The paths through the partitions' scan
+       pins get two cycles in the functional mode, which ``make scan-paths``
+       justifies on the routed partition.
+     - Run T6 (electrical check); ``make top-check``, ``make scan-paths``
+   * - 26
+     - The top's grid with M8 and M9 straps every 10.8 um and 2.7 um M5
+       straps over the counter files dropped 4.4% on VDD and 6.0% on VSS at
+       the counter files, against a share of 2.0%.
+     - serious
+     - M8 and M9 straps every 5.4 um, M5 straps every 1.08 um over the
+       counter files, and the bump model's feed points taken again from the
+       new grid. Partition and top drop are added per rail against 3%.
+     - Run T6 (ir check); ``make ir-sum``
+   * - 27
+     - Synthesis inferred the event FIFO's words and the encoder's group
+       registers as memories, widened them and named their bits apart from
+       the RTL, so the netlist check could not match 72 registers.
+     - minor
+     - Both arrays are packed, which no synthesis reads as a memory.
+     - The ``rtl`` check of sign-off on run T6
+   * - 28
+     - The port register balance took only the lookup, result and event
+       ports, which left a register that sign-off counts as a port register
+       63 ps off the mean.
+     - minor
+     - Every non-scan port's registers are balanced, in both clocks, and
+       ``cfg_clk`` is balanced at the bridge registers.
+     - Run T6 (``clocks`` check); ``make level-skew``

@@ -414,14 +414,27 @@ The tree builder's branch points fall over the partitions, where no cell can
 stand, and legalizing moved one of them to the column's south end. After the
 tree is built, each buffer of the register tree is therefore moved to the
 median of its driver and its loads, which took the register spread from 220
-to 133 ps before repair in run T4. SRAM clock pins are taken off before the
-tree is built and each hung on the nearest free leaf of the register tree.
+to 133 ps before repair in run T4. The clock net repair's buffers are added
+after the tree and moved off the partitions before they are legalized.
+
+SRAM clock pins are taken off before the tree is built. Hung on the register
+tree above its nearest leaf, they arrived 50 ps after the register mean in
+run T5, behind the long branch nets over the column, and the counters'
+read-and-add missed setup by 119 ps. They now get a trunk of their own from
+the pin buffer: a driver beside the pin, a root buffer among the macros and a
+buffer beside each macro, sized so that the macro is clocked 50 ps before the
+register mean (``TOP_SRAM_CLOCK_LEAD``). Reads then launch early, and the
+macros' inputs get more hold time.
 
 ``cfg_clk`` has a small tree over the AXI slave. BUFx2 stages after its pin
-bring its mean arrival to the ``clk`` mean, so the bridge registers of both
-clocks meet. Port registers whose leaf is more than 20 ps from their clock's
-mean are fed from further up their branch when late and from BUFx2 stages
-when early, on a leaf of their own where their leaf also drives other branches.
+bring the mean arrival of its bridge registers (those at either end of a path
+between the clocks) to that of ``clk``'s bridge registers. Balanced on each
+clock's whole mean instead, the ``cfg_clk`` bridge registers came out 37 ps
+late at SS once routed (run T5). The registers of every port but the scan
+ports, in both clocks, are port registers. Those whose leaf is more than
+8 ps from 10 ps ahead of their clock's mean are fed from further up their
+branch when late and from BUFx2 stages when early, on a leaf of their own
+where their leaf also drives other branches.
 Clock gates, behind one wrapper, gate the node words of each partition one word
 at a time, the counter forwarding registers and the AXI register groups.
 
@@ -431,7 +444,11 @@ Power
 Partitions use M1 to M6: M1 and M2 rails, M5 and M6 straps, with the M6 straps
 as their supply pins. The top adds M7 straps that join those pins and its own
 grid to M8 and M9, which carry power only. The top is fed at bump sites of
-the chip grid, modelled as feed points on the M9 straps. The static drop of
+the chip grid, modelled as feed points on the M9 straps. Every upper layer
+has 0.4 ohm a square, so M8 and M9 straps stand every 5.4 um, 1.6 um wide,
+as close as their spacing rule allows; at 10.8 um the column dropped 4 to 6%
+(run T5). The counter files get M5 straps every 1.08 um over their M4 supply
+bars, like the partition's leaf register file. The static drop of
 3% per rail is shared, 1.0% inside the partition and 2.0% in the top. Each
 SRAM instance adds the power that the requirements give (4 mW per 256x128,
 3 mW per two-port macro and 2 mW for the 256x34). The top's drop analysis

@@ -69,6 +69,12 @@ export TOP_EAST_SLACK = 10
 export TOP_ASPECT_RATIO = 2.5
 export TOP_PORT_STRIP = 4.32
 export TOP_PIN_LANE = 10.8
+# The narrowed revision gives 7% of the base die's width to the east
+# neighbour. The base die is the outline frozen with the RTL.
+ifeq ($(REVISION),narrow)
+export TOP_NARROW_STRIP = 0.07
+export TOP_BASE_DIE_WIDTH = 409.05
+endif
 export PRE_FLOORPLAN_TCL = flow/scripts/top_die.tcl
 export POST_FLOORPLAN_TCL = flow/scripts/top_floorplan.tcl
 export MACRO_ROWS_HALO_X = 2.16

@@ -6,6 +6,16 @@ PART_HOME ?= build/rme_part
 OPENROAD ?= openroad -no_init -no_splash -threads $(NUM_CORES) -exit
 DONT_USE ?= *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_*
 
+# The narrowed revision builds in its own folder on the narrowed partition,
+# with the base's pins.
+ifeq ($(REVISION),narrow)
+TOP_HOME ?= build/rme_top_narrow
+TOP_BASE_RESULTS ?= build/rme_top/results/asap7/rme_top/base
+TOP_BASE_PINS = $(TOP_HOME)/base_pins.tsv
+TOP_REVISION = REVISION=narrow TOP_BASE_PINS=$(TOP_BASE_PINS)
+TOP_BUMPS = signoff/rme_top_narrow.bumps.toml
+endif
+TOP_BUMPS ?= signoff/rme_top.bumps.toml
 TOP_HOME ?= build/rme_top
 TOP_RESULTS = $(TOP_HOME)/results/asap7/rme_top/base
 
@@ -26,7 +36,7 @@ TOP_FLOW = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 	NUM_CORES=$(TOP_CORES) \
 	DONT_USE_CELLS='$(DONT_USE)' \
 	PART_VIEWS=$(TOP_PART_VIEWS) \
-	TOP_PART_GDS=$(abspath $(TOP_PART_GDS))
+	TOP_PART_GDS=$(abspath $(TOP_PART_GDS)) $(TOP_REVISION)
 
 .PHONY: top-views top-bumps top-synth top-floorplan top-place top-check top-check-fault \
 	top-timing top-clean
@@ -37,8 +47,19 @@ top-views: $(TOP_PART_VIEWS)/rme_part_slow.lib $(TOP_PART_VIEWS)/rme_part_fast.l
 top-synth: top-views
 	TMPDIR=/tmp $(TOP_FLOW) synth
 
-top-floorplan: top-synth
+top-floorplan: top-synth $(TOP_BASE_PINS)
 	$(TOP_FLOW) floorplan
+
+# Pin table of a placed top: the hand-off's pin placement, and what the
+# narrowed revision places its pins from
+$(TOP_HOME)/pins.tsv: $(TOP_RESULTS)/3_place.odb scripts/write_pin_table.tcl
+	ODB=$(TOP_RESULTS)/3_place.odb OUT=$@ $(OPENROAD) scripts/write_pin_table.tcl
+
+ifeq ($(REVISION),narrow)
+$(TOP_BASE_PINS): $(TOP_BASE_RESULTS)/3_place.odb scripts/write_pin_table.tcl
+	mkdir -p $(TOP_HOME)
+	ODB=$(TOP_BASE_RESULTS)/3_place.odb OUT=$@ $(OPENROAD) scripts/write_pin_table.tcl
+endif
 
 top-place: top-floorplan
 	$(TOP_FLOW) place
@@ -118,4 +139,4 @@ top-eco-names: $(TOP_RESULTS)/6_final.gds
 # Feed points of the bump model, generated from the top's power grid into
 # the sign-off configuration, which is committed with its generator
 top-bumps: $(TOP_RESULTS)/2_floorplan.odb
-	ODB=$(TOP_RESULTS)/2_floorplan.odb OUT=signoff/rme_top.bumps.toml $(OPENROAD) scripts/bump_sources.tcl
+	ODB=$(TOP_RESULTS)/2_floorplan.odb OUT=$(TOP_BUMPS) $(OPENROAD) scripts/bump_sources.tcl

@@ -42,6 +42,23 @@ set core_width [expr { max($core_width, \
   $::env(TOP_ASPECT_RATIO) * ($core_height + 2 * $margin) - 2 * $margin) }]
 set core_width [snap_up $core_width $site_width]
 
+# Narrowed revision
+# The east neighbour takes a strip of the base die's width along the east
+# edge, and the height stays. What the partitions and channels need must
+# still fit.
+if { [info exists ::env(TOP_NARROW_STRIP)] && $::env(TOP_NARROW_STRIP) ne "" } {
+  set needed [expr { $column_width + $::env(TOP_CHANNEL_WIDTH) + 3 * $part_pitch + $part_width }]
+  set base_width $::env(TOP_BASE_DIE_WIDTH)
+  set narrow_width [expr { $base_width - $::env(TOP_NARROW_STRIP) * $base_width }]
+  set core_width [expr { floor(($narrow_width - 2 * $margin) / $site_width + 1e-9) * $site_width }]
+  if { $core_width < $needed } {
+    error [format "narrowed core of %.3f um is short of the %.3f um that partitions and channels need" \
+      $core_width $needed]
+  }
+  puts [format "narrowed: strip %.3f um, %.3f um left east of P3" \
+    [expr { $base_width - $core_width - 2 * $margin }] [expr { $core_width - $needed }]]
+}
+
 set die_width [expr { $core_width + 2 * $margin }]
 set die_height [expr { $core_height + 2 * $margin }]
 set ::env(DIE_AREA) [format "0 0 %.3f %.3f" $die_width $die_height]

@@ -259,6 +259,29 @@ set scan_pins [concat scan_en test_mode [port_names scan_in*] [port_names scan_o
 set_io_pin_constraint -pin_names $scan_pins \
   -region bottom:[edge_range [expr { $core_x0 + 1.0 }] [expr { $column_x1 - 1.0 }]]
 
+# Pins of the narrowed revision
+# Every west, north and south pin keeps the base's layer, place and size,
+# read from the base's pin table. The east pins keep their heights on the
+# new east edge, so their order holds too.
+if { [info exists ::env(TOP_BASE_PINS)] && $::env(TOP_BASE_PINS) ne "" } {
+  set source [open $::env(TOP_BASE_PINS)]
+  set placed 0
+  foreach line [split [read $source] "\n"] {
+    if { $line == "" || [string index $line 0] == "#" } {
+      continue
+    }
+    lassign [split $line "\t"] name edge layer x y width height
+    if { $edge == "east" } {
+      set x [expr { $die_width - $width / 2 }]
+    }
+    place_pin -pin_name $name -layer $layer -location [list $x $y] -pin_size [list $width $height] \
+      -force_to_die_boundary
+    incr placed
+  }
+  close $source
+  puts "Placed $placed pins as in $::env(TOP_BASE_PINS)"
+}
+
 # Partition blockages
 # Over a partition the top routes on M7 only. Each lower layer is blocked up
 # to the partition's pins on that layer, which stay open from the spine.
