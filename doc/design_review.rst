@@ -270,3 +270,65 @@ top-level bench ``tb/rme_tb.sv``, and the others are flow runs.
      - Every non-scan port's registers are balanced, in both clocks, and
        ``cfg_clk`` is balanced at the bridge registers.
      - Run T6 (``clocks`` check); ``make level-skew``
+
+Cases 29 to 35 come from a review of the narrowed revision's floorplan
+against the requirements and the specification, before its layout.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 36 8 32 20
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - 29
+     - The plan said the top's drop could only fall in the narrowed die.
+       The same current enters a 7.5% smaller die over 7% fewer feed points
+       (five M9 straps lie in the strip), and the partition's power sits in a
+       5.5% narrower outline, so a base top above 1.87% would fail its share.
+     - major
+     - The claim is withdrawn. Each narrowed level has its own drop run, and
+       the two are added against 3% per rail.
+     - The narrowed levels' sign-off runs (``ir``); ``make ir-sum``
+   * - 30
+     - Sizing the partition trunk aligns the means of the two levels only. A
+       level's own spread (133 ps at the top in run T4, before repair) can
+       still put flops 66 ps from the mean.
+     - major
+     - The specification states which figures the 30 ps binds (each copy's
+       mean, port registers, bridge registers, at SS and FF) and where each
+       level's spread is held.
+     - ``make level-skew`` on each revision; sign-off's ``clocks`` check
+   * - 31
+     - The clock pins were said to lie 14 um west of the narrowed die's
+       middle; they lie 14.3 um east of it.
+     - minor
+     - Corrected, with their place against the partition row.
+     - The specification's narrowed revision section
+   * - 32
+     - The partition's base width was given as 73.98 um core and 76.14 um
+       die in one table and 76.032 um in another.
+     - minor
+     - One figure, 76.032 um, from the outline step.
+     - The specification's floorplan table
+   * - 33
+     - The narrowed revision was said to keep the channels, yet the channels
+       between partitions shrink from 10.37 to 10.04 um.
+     - minor
+     - Corrected: the channel between column and P0 stays at 10.15 um.
+     - ``make part-report`` on each revision
+   * - 34
+     - Bump centres were bounded at 380.4 um, past the narrowed die's edge
+       at 380.376 um.
+     - minor
+     - The easternmost centres, at 380 um, are given.
+     - ``make top-bumps REVISION=narrow``
+   * - 35
+     - The pipeline table still sent the AND into the west column, and the
+       spine's shortening was rounded to 28.6 um.
+     - minor
+     - Corrected: the AND register stands over P0; the spine is 28.67 um
+       shorter.
+     - The specification's pipeline table

@@ -172,7 +172,7 @@ edge at which the port registers capture the key.
      - bitmap correction into the output register
    * - 12
      - top
-     - AND of the four bitmaps along the spine, into the west column
+     - AND of the four bitmaps along the spine, into the AND register over P0
    * - 13, 14
      - top
      - priority encoder, two stages
@@ -363,8 +363,9 @@ and the node flops and output registers are near the north edge.
      - 2,126 um2 synthesized, every flop counted as its scan version
      - run P1
    * - partition core at 51%
-     - (2,126 + 3,043) / 0.51 = 10,135 um2, so 73.98 um by 137.16 um;
-       die 76.14 um by 139.32 um
+     - (2,124 + 3,043) / 0.51 / 137.16 = 73.87 um, rounded up to whole
+       site pairs: a core of 73.872 um by 137.16 um, die 76.032 um by
+       139.32 um
      - run P1; the height is fixed by the 84 um SRAMs, the leaf register
        file and the flop levels above them
    * - spine height
@@ -388,12 +389,68 @@ register after the setup uncertainty, so no logic stands between them, the
 port registers sit against the west edge and their clock arrives within 30 ps
 of the mean.
 
-The narrowed revision gives the east neighbour a strip of 7% of the die
-width. The partition is re-hardened narrower at the same height, at up to 56%
-utilization, which frees about 28.6 um across the four partitions, exactly
-what is needed. The base floorplan therefore keeps at least 10 um of slack at
-the east end of the spine. West, north and south pins all sit in the western
-90% of their edges, and the east pins keep their order on the new east edge.
+Narrowed revision
+~~~~~~~~~~~~~~~~~
+
+The narrowed revision gives the east neighbour a strip of 7% of the base
+die's width along the east edge, and keeps the height, the RTL, the column,
+the spine's height and the channel between the column and P0. The same scripts build it with ``REVISION=narrow``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Base
+     - Narrowed
+   * - strip
+     -
+     - 0.07 x 409.05 = 28.63 um
+   * - die
+     - 409.05 x 163.62 um
+     - 409.05 - 28.63 = 380.42 um, on the 0.054 um site grid 380.376 x
+       163.62 um (62,237 um2)
+   * - partition die
+     - 76.032 x 139.32 um, 51%
+     - 72.036 x 139.32 um (core 69.876 um), 53.9% of the same cell and
+       macro area, within the 56% allowed
+   * - partition pitch
+     - 86.400 um
+     - snap(72.036 + 10, 0.432) = 82.080 um
+   * - channels
+     - 10.15 um (column to P0), 10.37 um
+     - 10.15 um, 10.04 um
+   * - east of P3
+     - 15.71 um
+     - 378.216 - (45.792 + 10.15 + 3 x 82.08 + 72.036) = about 4.0 um
+       of core, enough for the event pins' buffers
+
+The partitions stay in one row in R0 with the column's width and the spine's
+height unchanged. The spine is 28.67 um shorter and carries the same signals,
+so its track use per micron is unchanged, and the far partitions stand up to
+13 um closer to the column, which shortens the AND chain and the access bus.
+
+Every west, north and south pin keeps the base's layer, position and size:
+the narrowed floorplan places them from a table written from the base's
+placed database (``scripts/write_pin_table.tcl``), so they cannot drift.
+North pins lie west of x = 205 um (the AXI pins over the slave and the
+clock pins at x = 202.6 and 204.5 um), south pins under the column, and west pins on the west edge, so all of them stay inside the
+narrowed die. The 33 east pins keep their heights, and so their order, on the
+new east edge. ``make compare-pins`` checks both rules on the routed
+databases.
+
+The clock pins stay where they were, at the base die's middle, which is now
+14.3 um east of the narrowed die's middle and 10.6 um west of the middle of
+the partition row. The partition trunk is placed by query from the partition pins, so its
+branch buffers move with the partitions, and its last buffers are sized to
+the narrowed partition's own views. The power grid and its straps are the
+base's, counted from the die's origin, so the M9 straps over the kept area
+lie where they were. The bump model keeps the base's bumps, whose
+easternmost centres lie at x = 380 um, and loses the feed points on the five
+M9 straps in the strip (76 straps become 71). The same current then enters
+a 7.5% smaller die over 7% fewer feed points, and the partition's own power
+sits in a 5.5% narrower outline, so both levels' drops can rise. Each level of
+the narrowed revision therefore has its own drop run against its share, and
+the two are added against 3% per rail (``make ir-sum``).
 
 Clocks in the layout
 --------------------
@@ -405,7 +462,13 @@ four partition clock pins (a root buffer, a branch buffer between each pair of
 partitions and a last buffer over each pin). The last buffers are sized so
 that each pin sees the register tree's mean arrival less the partition's own
 insertion delay (the middle of its view's shortest and longest clock path),
-so that the flops of both levels meet within 30 ps. Where the trunk cannot be
+so that the flops of both levels meet within 30 ps: the mean arrival at each
+partition copy's flops lies within 30 ps of the mean at the top's registers,
+and so does every port register and each clock's bridge registers, at SS and
+FF (``make level-skew``). Sizing aligns means only, so each level's own
+spread is held apart: the partition's by its own sign-off run (39 ps at SS
+in run P5), the top's by the clock tree and the port register balance below,
+and both by sign-off's clock checks. Where the trunk cannot be
 that early, BUFx4 stages at the register tree's root delay the whole tree
 alike. The tree builder's macro tree gave the register tree 175 ps of delay
 buffers in run T3, which this layout avoids.
