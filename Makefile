@@ -2,6 +2,21 @@
 
 FLOW_HOME ?= /opt/orfs/flow
 NUM_CORES ?= 4
+
+# Partition revision
+# The narrowed revision builds in its own folder, and every partition target
+# and view follows PART_HOME there. A base run strips REVISION from what the
+# flow sees, so that its environment is the one it had before revisions.
+REVISION ?= base
+ifeq ($(REVISION),narrow)
+PART_HOME ?= build/rme_part_narrow
+PART_REVISION = REVISION=narrow
+else ifeq ($(REVISION),base)
+unexport REVISION
+MAKEOVERRIDES := $(filter-out REVISION=%,$(MAKEOVERRIDES))
+else
+$(error REVISION is base or narrow, not $(REVISION))
+endif
 PART_HOME ?= build/rme_part
 OPENROAD ?= openroad -no_init -no_splash -threads $(NUM_CORES) -exit
 
@@ -13,7 +28,7 @@ PART_FLOW = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 	DESIGN_CONFIG=flow/rme_part/config.mk \
 	WORK_HOME=$(PART_HOME) \
 	NUM_CORES=$(NUM_CORES) \
-	DONT_USE_CELLS='$(DONT_USE)'
+	DONT_USE_CELLS='$(DONT_USE)' $(PART_REVISION)
 PART_RESULTS = $(PART_HOME)/results/asap7/rme_part/base
 
 .PHONY: part-synth part-floorplan part-place part-cts part-route part-final part-gds \
@@ -85,6 +100,36 @@ part-clock:
 
 part-clean:
 	rm -rf $(PART_HOME)
+
+# Top pins of the base and the narrowed revision
+# PINS_NARROW names the narrowed top's routed database or DEF.
+PINS_HOME ?= build/compare_pins
+PINS_BASE ?= build/rme_top/results/asap7/rme_top/base/6_final.odb
+PINS_NARROW ?= build/rme_top_narrow/results/asap7/rme_top/base/6_final.odb
+COMPARE_PINS = TECH_LEF=$(FLOW_HOME)/platforms/asap7/lef/asap7_tech_1x_201209.lef \
+	$(OPENROAD) scripts/compare_pins.tcl
+
+.PHONY: compare-pins compare-pins-fault
+
+compare-pins:
+	BEFORE=$(PINS_BASE) AFTER=$(PINS_NARROW) $(COMPARE_PINS)
+
+# The comparison has to pass on the base against itself and its own DEF, and
+# fail on copies with a west pin moved and with an east pin out of order.
+compare-pins-fault:
+	mkdir -p $(PINS_HOME)
+	BEFORE=$(PINS_BASE) AFTER=$(PINS_BASE) $(COMPARE_PINS)
+	BEFORE=$(PINS_BASE) AFTER=$(PINS_BASE:.odb=.def) $(COMPARE_PINS)
+	ODB=$(PINS_BASE) PIN='lk_field[0]' OUT=$(PINS_HOME)/west_pin_moved.odb \
+		$(OPENROAD) scripts/move_pin.tcl
+	BEFORE=$(PINS_BASE) AFTER=$(PINS_HOME)/west_pin_moved.odb $(COMPARE_PINS) \
+		> $(PINS_HOME)/west_pin_moved.log; status=$$?; cat $(PINS_HOME)/west_pin_moved.log; \
+		test $$status -eq 1 && grep -qF 'MISS: west pin lk_field[0] moved' $(PINS_HOME)/west_pin_moved.log
+	ODB=$(PINS_BASE) PIN='ev_data[31]' OUT=$(PINS_HOME)/east_pin_moved.odb \
+		$(OPENROAD) scripts/move_pin.tcl
+	BEFORE=$(PINS_BASE) AFTER=$(PINS_HOME)/east_pin_moved.odb $(COMPARE_PINS) \
+		> $(PINS_HOME)/east_pin_moved.log; status=$$?; cat $(PINS_HOME)/east_pin_moved.log; \
+		test $$status -eq 1 && grep -qF 'MISS: east pin ev_data[31]' $(PINS_HOME)/east_pin_moved.log
 
 # Top level
 -include flow/rme_top/rme_top.mk

@@ -122,3 +122,13 @@ estimates.
      - markers in 8 rules
      - 2,171
      - `T5 <t5-top-routed.rst>`_
+   * - PN1
+     - ``rme_part``, narrowed
+     - routed, whole sign-off run
+     - +21.5
+     - 0
+     - +6.0 (FF)
+     - 0
+     - 0
+     - 2,429
+     - `PN1 <pn1-partition-narrow.rst>`_

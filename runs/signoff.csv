@@ -13,6 +13,20 @@ rme_part,setup_slack_ns,0.013202
 rme_part,synth_cells,12913
 rme_part,timed_endpoints,13594
 rme_part,wire_length_um,117347
+rme_part_narrow,bench_latency_cycles,17
+rme_part_narrow,bench_lookups_gps,1.1905
+rme_part_narrow,cell_area_um2,2428.66
+rme_part_narrow,core_area_um2,9584.19
+rme_part_narrow,die_area_um2,10036.1
+rme_part_narrow,excepted_endpoints,0
+rme_part_narrow,exceptions,2
+rme_part_narrow,hold_slack_ns,0.006031
+rme_part_narrow,period_ns,0.833333
+rme_part_narrow,power_mw,30.8695
+rme_part_narrow,setup_slack_ns,0.02152
+rme_part_narrow,synth_cells,12913
+rme_part_narrow,timed_endpoints,13594
+rme_part_narrow,wire_length_um,115767
 rme_top,bench_latency_cycles,17
 rme_top,bench_lookups_gps,1.1905
 rme_top,cell_area_um2,2171.09

@@ -44,6 +44,13 @@ export PRE_FLOORPLAN_TCL = flow/scripts/outline.tcl
 export CORE_HEIGHT = 137
 export CORE_UTIL_TARGET = 51
 export CORE_MARGIN = 1.08
+# The narrowed revision takes its core width from the top's die, less the east
+# neighbour's strip, in place of the utilization target. The outline step
+# fails if the synthesized area would fill more than 56% of it.
+ifeq ($(REVISION),narrow)
+export CORE_WIDTH = 69.876
+export CORE_UTIL_MAX = 56
+endif
 export FOOTPRINT_TCL = flow/scripts/place_pins.tcl
 export PIN_PLACEMENT = {north 0.0 0.9 {M3 M5} { \
 	clk rst_n key_valid key_field* acc_valid acc_write acc_mem* acc_index* acc_beat acc_data* \
@@ -94,6 +101,14 @@ export POST_CTS_TCL = flow/scripts/post_cts.tcl
 export CTS_LEAF_SPAN = 25
 export SETUP_SLACK_MARGIN = 10
 export HOLD_SLACK_MARGIN = 15
+# The flow times both corners in one session, where the port budgets count
+# from a register that lay 10 to 14 ps earlier at SS than the one that
+# sign-off picks in its SS session. In the narrowed layout that hid a 7 ps
+# setup miss on input paths with two delay cells from the tree step's hold
+# repair, so the narrowed revision repairs to a wider setup margin.
+ifeq ($(REVISION),narrow)
+export SETUP_SLACK_MARGIN = 25
+endif
 # The tree step's hold repair may use the delay cells that the platform bars.
 export HOLD_DELAY_CELLS = */HB*_ASAP7_75t_*
 
