@@ -2,22 +2,38 @@
 
 CI_OUT ?= build/ci
 SIGNOFF_CORES ?= 8
+CI_SIGNOFF_CORES ?= 5
 PART_PLACED = $(PART_HOME)/results/asap7/rme_part/base/3_place.odb
 CI_PART_VIEWS = $(CI_OUT)/part_views
 CI_TOP_HOME = $(CI_OUT)/rme_top
 CI_TOP_SYNTH = $(CI_TOP_HOME)/results/asap7/rme_top/base/1_2_yosys.v
 
-.PHONY: ci ci-model ci-function ci-layout ci-early part-check-supply part-check-supply-fault
+.PHONY: ci ci-model ci-function ci-function-part ci-function-top ci-layout ci-early \
+	part-check-supply part-check-supply-fault
 
-ci: ci-model ci-function ci-layout ci-early
+# The two levels' bench runs and the layout checks share nothing, so they
+# run side by side, each make on its own, and every status is kept.
+ci:
+	mkdir -p $(CI_OUT)
+	$(MAKE) --no-print-directory ci-function-part >$(CI_OUT)/function_part.log 2>&1 & part=$$!; \
+	$(MAKE) --no-print-directory ci-function-top >$(CI_OUT)/function_top.log 2>&1 & top=$$!; \
+	$(MAKE) --no-print-directory ci-model ci-layout ci-early; layout=$$?; \
+	wait $$part; part_status=$$?; wait $$top; top_status=$$?; \
+	cat $(CI_OUT)/function_part.log $(CI_OUT)/function_top.log; \
+	echo "function_part: exit $$part_status, function_top: exit $$top_status, layout: exit $$layout"; \
+	test $$part_status = 0 && test $$top_status = 0 && test $$layout = 0
 
 ci-model:
 	python3 model/test_model.py
 
 # Bench, coverage and mutants at both levels
-ci-function:
-	signoff run signoff/rme_part.toml --only lock,design,bench,coverage,mutants --out $(CI_OUT)/rme_part.function -j $(SIGNOFF_CORES)
-	signoff run signoff/rme_top.toml --only lock,design,bench,coverage,mutants --out $(CI_OUT)/rme_top.function -j $(SIGNOFF_CORES)
+ci-function: ci-function-part ci-function-top
+
+ci-function-part:
+	signoff run signoff/rme_part.toml --only lock,design,bench,coverage,mutants --out $(CI_OUT)/rme_part.function -j $(CI_SIGNOFF_CORES)
+
+ci-function-top:
+	signoff run signoff/rme_top.toml --only lock,design,bench,coverage,mutants --out $(CI_OUT)/rme_top.function -j $(CI_SIGNOFF_CORES)
 
 # Partition through placement, held to its floorplan, scan and supply rules
 ci-layout: part-check part-check-fault part-check-supply part-check-supply-fault
@@ -32,8 +48,8 @@ part-check-supply-fault: part-place
 
 # Constraints and taps of every level
 ci-early: part-place $(CI_TOP_SYNTH)
-	signoff run signoff/rme_part.toml --early $(PART_PLACED) --out $(CI_OUT)/rme_part.early -j $(SIGNOFF_CORES)
-	signoff run signoff/rme_top.toml --early $(CI_TOP_SYNTH) --out $(CI_OUT)/rme_top.early -j $(SIGNOFF_CORES)
+	signoff run signoff/rme_part.toml --early $(PART_PLACED) --out $(CI_OUT)/rme_part.early -j $(CI_SIGNOFF_CORES)
+	signoff run signoff/rme_top.toml --early $(CI_TOP_SYNTH) --out $(CI_OUT)/rme_top.early -j $(CI_SIGNOFF_CORES)
 
 # The top's netlist for the early check
 # CI has no routed partition, so the top is synthesized here against views

@@ -137,3 +137,35 @@ scan-paths:
 # is the scan enable.
 scan-paths-fault:
 	! $(SCAN_PATHS) SCAN_CONTROL=test_mode $(HIER_STA) scripts/check_scan_paths.tcl
+
+# Partition views against flat timing
+# Both corners, one run each. A run times the top on the views and then the
+# flat design, in two sessions of its own.
+VIEW_LIB_SS ?= build/rme_part/abstract/rme_part_slow.lib
+VIEW_LIB_FF ?= build/rme_part/abstract/rme_part_fast.lib
+VIEW_INPUTS = $(FLAT_INPUTS) VIEW_LIB_SS=$(VIEW_LIB_SS) VIEW_LIB_FF=$(VIEW_LIB_FF)
+
+.PHONY: view-agreement view-agreement-fault
+
+view-agreement:
+	mkdir -p $(HIER_HOME)
+	status=0; \
+	for corner in SS FF; do \
+		$(VIEW_INPUTS) FLAT_CORNER=$$corner $(HIER_STA) scripts/view_agreement.tcl \
+			>$(HIER_HOME)/view_agreement_$$corner.log 2>&1 || status=1; \
+	done; \
+	grep -h '^view_agreement' $(HIER_HOME)/view_agreement_SS.log $(HIER_HOME)/view_agreement_FF.log; \
+	exit $$status
+
+# The check has to fail on a copy of the slow view whose input checks are
+# all zero, as if no input slew or internal delay counted.
+view-agreement-fault:
+	mkdir -p $(HIER_HOME)
+	awk '/_constraint\(input_slew_check\)/ { zero = 1 } \
+		zero && /values\(/ { sub(/values\(".*"\)/, "values(\"0, 0, 0, 0, 0, 0, 0, 0, 0\")"); zero = 0 } \
+		{ print }' $(VIEW_LIB_SS) >$(HIER_HOME)/rme_part_slow_zero_checks.lib
+	! cmp -s $(VIEW_LIB_SS) $(HIER_HOME)/rme_part_slow_zero_checks.lib
+	! $(VIEW_INPUTS) VIEW_LIB_SS=$(HIER_HOME)/rme_part_slow_zero_checks.lib FLAT_CORNER=SS \
+		$(HIER_STA) scripts/view_agreement.tcl >$(HIER_HOME)/fault_view_agreement.log 2>&1
+	grep -h '^view_agreement' $(HIER_HOME)/fault_view_agreement.log
+	grep -q '^view_agreement SS setup .*, [1-9][0-9]* failing (limit 8 ps) FAIL$$' $(HIER_HOME)/fault_view_agreement.log

@@ -7,7 +7,7 @@ HANDOFF = build/handoff
 PART_FINAL = $(PART_HOME)/results/asap7/rme_part/base
 TOP_FINAL = $(TOP_HOME)/results/asap7/rme_top/base
 
-.PHONY: signoff signoff-part signoff-top own-checks handoff handoff-part handoff-top \
+.PHONY: signoff signoff-part signoff-part-narrow signoff-top own-checks handoff handoff-part handoff-top \
 	vt-check vt-check-fault
 
 # Each step leaves its exit status in build/status, so that one failure
@@ -18,7 +18,7 @@ define record
 	tail -4 $(STATUS)/$(1).log
 endef
 
-signoff: signoff-part signoff-top own-checks handoff
+signoff: signoff-part signoff-top signoff-part-narrow own-checks handoff
 	@failed=0; for step in $(STATUS)/*; do \
 		case $$step in *.log) continue;; esac; \
 		echo "$$(basename $$step): exit $$(cat $$step)"; \
@@ -27,6 +27,11 @@ signoff: signoff-part signoff-top own-checks handoff
 
 signoff-part: part-abstract
 	$(call record,signoff_rme_part,signoff run signoff/rme_part.toml -j $(SIGNOFF_CORES))
+
+# The narrowed revision's partition, in its own folder
+signoff-part-narrow:
+	$(call record,build_rme_part_narrow,$(MAKE) --no-print-directory part-abstract REVISION=narrow)
+	$(call record,signoff_rme_part_narrow,signoff run signoff/rme_part_narrow.toml --out build/signoff/rme_part_narrow -j $(SIGNOFF_CORES))
 
 signoff-top: top-final
 	$(call record,signoff_rme_top,signoff run signoff/rme_top.toml -j $(SIGNOFF_CORES))
@@ -41,6 +46,8 @@ own-checks: signoff-part signoff-top
 	$(call record,scan_shift,$(MAKE) --no-print-directory scan-shift SCAN_STAGE=6_final)
 	$(call record,scan_shift_top,$(MAKE) --no-print-directory scan-shift-top SCAN_STAGE=6_final)
 	$(call record,scan_shift_fault,$(MAKE) --no-print-directory scan-shift-fault SCAN_STAGE=6_final)
+	$(call record,view_agreement,$(MAKE) --no-print-directory view-agreement)
+	$(call record,view_agreement_fault,$(MAKE) --no-print-directory view-agreement-fault)
 	$(call record,scan_paths,$(MAKE) --no-print-directory scan-paths)
 	$(call record,scan_paths_fault,$(MAKE) --no-print-directory scan-paths-fault)
 	$(call record,ir_sum,$(MAKE) --no-print-directory ir-sum)
