@@ -132,3 +132,13 @@ estimates.
      - 0
      - 2,429
      - `PN1 <pn1-partition-narrow.rst>`_
+   * - T6
+     - ``rme_top``
+     - routed to convergence, GDS, whole sign-off run
+     - -42.4
+     - -2,616 (sign-off)
+     - +0.7 (FF)
+     - 0 (global); 0 router violations
+     - pass
+     - 2,158
+     - `T6 <t6-top-routed.rst>`_
