@@ -8,23 +8,25 @@ packets and bytes per rule. It is built in ASAP7 at 1.2 GHz in two levels: a
 search partition `rme_part`, hardened once and placed four times, and the top
 `rme_top` with the combine, action, counter, scrub and AXI4-Lite logic.
 
-![Placed top level: west column, spine along the north edge, four partitions](runs/images/rme_top_3_place.png)
+![Routed top level, run T6: west column, spine along the north edge, four partitions](runs/images/t6_rme_top_final_all.png)
 
-The design is **not signed off**. The search partition is: its whole
-`signoff` run gives `SIGNOFF PASS rme_part` with 28 checks (run P5: setup
-+13.2 ps at SS, hold +12.7 ps at FF, static drop 0.61% and 0.50% against the
-partition's 1.0%, clock slew 35.2 ps at TT). The top is routed to GDS on
-the partition of run P5 and judged by whole `signoff` runs (run T5): `SIGNOFF
-OPEN rme_top` with 20 checks passed and nine open. Detailed routing was stopped after two rounds with 1,564 violations,
-setup misses by 119 ps at SS on the counter files' read-and-add, and the
-static drop at the counter files is 3.99% and 5.60% against 2.0%. Every miss
-stands in `signoff/pending` with its figure and cause.
+The design is **not signed off**. The search partition is: `SIGNOFF PASS
+rme_part` with 29 checks (run P5, judged again at commit 8654497), and the
+narrowed revision's partition likewise, `SIGNOFF PASS rme_part_narrow` with
+29 checks (run PN1). The top is routed to convergence with no router
+violations on the partition of run P5 (run T6): DRC, LVS, routing, macros
+and the RTL match pass, and the open misses are setup -42.4 ps at SS on the
+event candidates' place logic, a 2.46% static drop on VSS at one counter
+file (limit 2.0%), one port register 54.3 ps off the mean (limit 41.7) and
+48 slew misses on the access bus into the far partitions. The narrowed top
+is not built yet. Every miss stands in `signoff/pending` with its figure.
+Figures below are from commit 8654497 and the runs they name.
 
 ## Targets and measured results
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Core clock, SS | 833.333 ps, slack at every corner after routing | partition +13.2 ps (SS), hold +12.7 ps (FF); top -119.2 ps (SS), hold -1.5 ps (FF) | P5, T5 |
+| Core clock, SS | 833.333 ps, slack at every corner after routing | partition +13.2 ps (SS), hold +12.7 ps (FF); narrowed partition +21.5 ps, +6.0 ps; top -42.4 ps (SS), hold +0.7 ps (FF) | P5, PN1, T6 |
 | Configuration clock | 1666.667 ps, `clk`/2 | met at placement (+224 ps) | T2 |
 | Lookup rate | at least 1.19 G/s | 1.1905 G/s | bench `test=workload` |
 | Key to result | at most 20 cycles, constant | 17 | bench `test=workload` |
@@ -33,7 +35,7 @@ stands in `signoff/pending` with its figure and cause.
 | East budget, 330 ps | `ev_*` out | +191.1 ps at placement | T2 |
 | SLVT share | at most 35% of cells | partition 11.7%, top 15.0%, both routed | P5, T5 |
 | Partition utilization | 51% | 51.8% | P2 |
-| Static IR drop | 1.0% in the partition, 2.0% in the top | partition 0.61% VDD, 0.50% VSS; top 3.99% VDD, 5.60% VSS | P5, T5 |
+| Static IR drop | 1.0% in the partition, 2.0% in the top | partition 0.61% VDD, 0.50% VSS; top 1.87% VDD, 2.46% VSS | P5, T6 |
 | Clock slew at TT | at most 60 ps | partition 35.2 ps | P5 |
 | Outline | about 2.5 to 1 | 409.05 x 163.62 um, 2.50 | T4 |
 | Channels | at most 12 um | 10.15 um (column to P0), 10.37 um | T4 |
@@ -64,18 +66,15 @@ partition and 99.0% and 99.0% at the top; both run in CI.
 
 Open, all in `signoff/pending`:
 
-* The top's routing: detailed routing needs a full run (stopped after two
-  rounds in run T5), and with it the DRC markers and the 98 LVS shorts.
-* The top's setup at SS (-119.2 ps) and its clocks: the SRAM clocks arrive
-  about 50 ps after the registers' mean, one port register is 63.5 ps off
-  the mean, and the cfg_clk bridge is 37 ps late at SS.
-* The top's static drop at the counter files (3.99% and 5.60%).
-* Flat timing across the hierarchy fails setup by 265 ps on the access bus to
-  the far partitions, which the top timed with the partition's view did not
-  show.
-* The top was placed on the placed partition's abstract, whose obstructions
-  differ from the routed view's; 72 registers' next states differ from the
-  RTL in the netlist check, not traced yet.
+* The top's setup at SS (-42.4 ps, event place logic), its VSS drop at the
+  counter files (2.46%), one port register's skew (54.3 ps) and 48 slew
+  misses on the access bus (run T6). A post-route ECO stage is not yet
+  written to run.
+* The own scripts (flat timing, level skew, view agreement, IR sum) have not
+  been run on run T6's sign-off outputs.
+* The narrowed top, its sign-off, the pin comparison between revisions, the
+  hand-off of both revisions and release 1.0.
+* `make signoff` has not been run from a clean checkout.
 
 ## Tools
 
