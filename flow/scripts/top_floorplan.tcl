@@ -236,33 +236,12 @@ proc edge_range { low high } {
   return [format "%.3f-%.3f" $low $high]
 }
 
-set_io_pin_constraint -pin_names [port_names lk_*] \
-  -region left:[edge_range [expr { $sram_y1 + 1.0 }] [expr { $core_y1 - 1.0 }]]
-set_io_pin_constraint -pin_names [port_names res_*] \
-  -region left:[edge_range [expr { $sram_y - 10.0 }] $sram_y1]
-
-set control_pins [concat [port_names s_axi_*] irq rst_n cfg_rst_n]
-set_io_pin_constraint -pin_names $control_pins \
-  -region top:[edge_range [expr { $core_x0 + 1.0 }] $axi_x1]
-
-set clock_x [expr { round($die_width / 2 / 0.048) * 0.048 + 0.012 }]
-place_pin -pin_name clk -layer M5 -location [list $clock_x $die_y1] \
-  -pin_size {0.024 0.36} -force_to_die_boundary
-place_pin -pin_name cfg_clk -layer M5 -location [list [expr { $clock_x - 1.92 }] $die_y1] \
-  -pin_size {0.024 0.36} -force_to_die_boundary
-
-set event_pins [concat ev_valid [lsort -dictionary [port_names ev_data*]]]
-set_io_pin_constraint -pin_names $event_pins -group -order \
-  -region right:[edge_range [expr { $part_y1 + 2.0 }] [expr { $core_y1 - 1.0 }]]
-
-set scan_pins [concat scan_en test_mode [port_names scan_in*] [port_names scan_out*]]
-set_io_pin_constraint -pin_names $scan_pins \
-  -region bottom:[edge_range [expr { $core_x0 + 1.0 }] [expr { $column_x1 - 1.0 }]]
-
 # Pins of the narrowed revision
 # Every west, north and south pin keeps the base's layer, place and size,
 # read from the base's pin table. The east pins keep their heights on the
-# new east edge, so their order holds too.
+# new east edge, so their order holds too. With every pin placed, the
+# base's pin regions are not set: the pin placer stops on a pin group whose
+# pins are all fixed.
 if { [info exists ::env(TOP_BASE_PINS)] && $::env(TOP_BASE_PINS) ne "" } {
   set source [open $::env(TOP_BASE_PINS)]
   set placed 0
@@ -280,6 +259,29 @@ if { [info exists ::env(TOP_BASE_PINS)] && $::env(TOP_BASE_PINS) ne "" } {
   }
   close $source
   puts "Placed $placed pins as in $::env(TOP_BASE_PINS)"
+} else {
+  set_io_pin_constraint -pin_names [port_names lk_*] \
+    -region left:[edge_range [expr { $sram_y1 + 1.0 }] [expr { $core_y1 - 1.0 }]]
+  set_io_pin_constraint -pin_names [port_names res_*] \
+    -region left:[edge_range [expr { $sram_y - 10.0 }] $sram_y1]
+
+  set control_pins [concat [port_names s_axi_*] irq rst_n cfg_rst_n]
+  set_io_pin_constraint -pin_names $control_pins \
+    -region top:[edge_range [expr { $core_x0 + 1.0 }] $axi_x1]
+
+  set clock_x [expr { round($die_width / 2 / 0.048) * 0.048 + 0.012 }]
+  place_pin -pin_name clk -layer M5 -location [list $clock_x $die_y1] \
+    -pin_size {0.024 0.36} -force_to_die_boundary
+  place_pin -pin_name cfg_clk -layer M5 -location [list [expr { $clock_x - 1.92 }] $die_y1] \
+    -pin_size {0.024 0.36} -force_to_die_boundary
+
+  set event_pins [concat ev_valid [lsort -dictionary [port_names ev_data*]]]
+  set_io_pin_constraint -pin_names $event_pins -group -order \
+    -region right:[edge_range [expr { $part_y1 + 2.0 }] [expr { $core_y1 - 1.0 }]]
+
+  set scan_pins [concat scan_en test_mode [port_names scan_in*] [port_names scan_out*]]
+  set_io_pin_constraint -pin_names $scan_pins \
+    -region bottom:[edge_range [expr { $core_x0 + 1.0 }] [expr { $column_x1 - 1.0 }]]
 }
 
 # Partition blockages
