@@ -7,7 +7,7 @@ HANDOFF = build/handoff
 PART_FINAL = $(PART_HOME)/results/asap7/rme_part/base
 TOP_FINAL = $(TOP_HOME)/results/asap7/rme_top/base
 
-.PHONY: signoff signoff-part signoff-part-narrow signoff-top own-checks handoff handoff-part handoff-top \
+.PHONY: signoff signoff-part signoff-part-narrow signoff-top signoff-top-narrow own-checks handoff handoff-part handoff-top \
 	vt-check vt-check-fault
 
 # Each step leaves its exit status in build/status, so that one failure
@@ -18,7 +18,7 @@ define record
 	tail -4 $(STATUS)/$(1).log
 endef
 
-signoff: signoff-part signoff-top signoff-part-narrow own-checks handoff
+signoff: signoff-part signoff-top signoff-part-narrow signoff-top-narrow own-checks handoff
 	@failed=0; for step in $(STATUS)/*; do \
 		case $$step in *.log) continue;; esac; \
 		echo "$$(basename $$step): exit $$(cat $$step)"; \
@@ -35,6 +35,13 @@ signoff-part-narrow:
 
 signoff-top: top-final
 	$(call record,signoff_rme_top,signoff run signoff/rme_top.toml -j $(SIGNOFF_CORES))
+
+# The narrowed top, on the narrowed partition, and its pins against the base's
+signoff-top-narrow: signoff-part-narrow signoff-top
+	$(call record,build_rme_top_narrow,$(MAKE) --no-print-directory top-final REVISION=narrow)
+	$(call record,signoff_rme_top_narrow,signoff run signoff/rme_top_narrow.toml --out build/signoff/rme_top_narrow -j $(SIGNOFF_CORES))
+	$(call record,compare_pins,$(MAKE) --no-print-directory compare-pins)
+	$(call record,compare_pins_fault,$(MAKE) --no-print-directory compare-pins-fault)
 
 # Own scripts on the routed databases, each beside a run on a damaged input
 # that has to fail
