@@ -142,3 +142,13 @@ estimates.
      - pass
      - 2,158
      - `T6 <t6-top-routed.rst>`_
+   * - T6E
+     - ``rme_top``
+     - post-route ECO trials on T6, own extraction, no sign-off run
+     - -42.4 (ECO stage)
+     - -2,576 (ECO stage)
+     - +11.2 (FF, ECO stage)
+     - unchanged
+     - unchanged
+     - 2,158 (T6)
+     - `T6E <t6e-top-eco.rst>`_

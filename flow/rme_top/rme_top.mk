@@ -89,7 +89,7 @@ TOP_CTS_HOOKS = flow/scripts/top_pre_cts.tcl flow/scripts/top_post_cts.tcl \
 	flow/scripts/top_clock_balance.tcl flow/scripts/top_clock_ports.tcl \
 	flow/scripts/top_clock_procs.tcl flow/scripts/top_clock_report.tcl
 
-.PHONY: top-cts top-route top-final top-stage-report top-image top-eco-names
+.PHONY: top-cts top-route top-eco top-final top-stage-report top-image top-eco-names
 
 $(TOP_RESULTS)/4_cts.odb: $(TOP_RESULTS)/3_place.odb $(TOP_CTS_HOOKS) \
 		$(TOP_PART_VIEWS)/rme_part_slow.lib $(TOP_PART_VIEWS)/rme_part_fast.lib
@@ -102,9 +102,20 @@ $(TOP_RESULTS)/6_final.gds: $(TOP_RESULTS)/5_route.odb $(TOP_PART_GDS)
 	$(TOP_LATE_FLOW) do-finish
 	$(TOP_LATE_FLOW) do-gds
 
+# Post-route ECO on the router's database: extraction, threshold-voltage
+# swaps that keep every wire, and slack before and after. It writes
+# 5_4_eco.odb beside the routed database; the finish stage does not read it
+# yet, since its swaps left the worst setup slack of run T6 unchanged.
+TOP_ECO_CORES ?= 6
+$(TOP_RESULTS)/5_4_eco.odb: $(TOP_RESULTS)/5_route.odb flow/scripts/top_eco.tcl
+	$(TOP_LATE_FLOW) run NUM_CORES=$(TOP_ECO_CORES) RUN_SCRIPT=flow/scripts/top_eco.tcl \
+		RUN_LOG_NAME_STEM=5_4_eco CORNERS="slow fast"
+
 top-cts: $(TOP_RESULTS)/4_cts.odb
 
 top-route: $(TOP_RESULTS)/5_route.odb
+
+top-eco: $(TOP_RESULTS)/5_4_eco.odb
 
 top-final: $(TOP_RESULTS)/6_final.gds
 
