@@ -18,9 +18,12 @@ violations on the partition of run P5 (run T6): DRC, LVS, routing, macros
 and the RTL match pass, and the open misses are setup -42.4 ps at SS on the
 event candidates' place logic, a 2.46% static drop on VSS at one counter
 file (limit 2.0%), one port register 54.3 ps off the mean (limit 41.7) and
-48 slew misses on the access bus into the far partitions. The narrowed top
-is not built yet. Every miss stands in `signoff/pending` with its figure.
-Figures below are from commit 8654497 and the runs they name.
+48 slew misses on the access bus into the far partitions. A post-route ECO
+stage (run T6E) reads the routed top exactly as sign-off does but has not
+closed a miss yet. The narrowed top has a sign-off configuration and its
+flow runs from the same scripts; it has no GDS yet. Every miss stands in
+`signoff/pending` with its figure. Figures below are from commit 8654497 and
+the runs they name; run T6E's from commit 4887d8a.
 
 ## Targets and measured results
 
@@ -68,12 +71,15 @@ Open, all in `signoff/pending`:
 
 * The top's setup at SS (-42.4 ps, event place logic), its VSS drop at the
   counter files (2.46%), one port register's skew (54.3 ps) and 48 slew
-  misses on the access bus (run T6). A post-route ECO stage is not yet
-  written to run.
+  misses on the access bus (run T6). The ECO stage (`make top-eco`, run
+  T6E) keeps every wire and swaps thresholds only, which leaves setup
+  unchanged since the worst path is already SLVT; its rerouting version
+  reached +5.8 ps before rerouting but the reroute did not converge.
 * The own scripts (flat timing, level skew, view agreement, IR sum) have not
   been run on run T6's sign-off outputs.
-* The narrowed top, its sign-off, the pin comparison between revisions, the
-  hand-off of both revisions and release 1.0.
+* The narrowed top's layout (placed and clock tree built, routing not
+  finished), its sign-off, the pin comparison between revisions (now part
+  of `make signoff`), the hand-off of both revisions and release 1.0.
 * `make signoff` has not been run from a clean checkout.
 
 ## Tools
