@@ -78,3 +78,36 @@ Open
   among its 139. The register's own ports relation is not yet traced.
 * The stage is a make target (``make top-eco``) that writes
   ``5_4_eco.odb``; the finish stage still reads ``5_route.odb``.
+
+Own scripts on run T6's sign-off outputs
+----------------------------------------
+
+Run at commit 4887d8a on ``build/signoff/rme_top`` (run T6) and
+``build/signoff/rme_part`` (run P5, judged again), four threads each::
+
+    ir_sum VDD partition 0.607 % top 1.868 % sum 2.475 % (at most 3.0) PASS
+    ir_sum VSS partition 0.502 % top 2.465 % sum 2.967 % (at most 3.0) PASS
+    view_agreement SS setup 380 pins, ... worst u_part0/key_field[13] +0.58 ps, 0 failing (limit 8 ps) PASS
+    view_agreement SS hold 380 pins, ... worst u_part1/key_field[9] +6.90 ps, 0 failing (limit 8 ps) PASS
+    view_agreement FF setup 380 pins, ... worst u_part0/acc_data[2] +1.54 ps, 0 failing (limit 8 ps) PASS
+    view_agreement FF hold 380 pins, ... worst u_part3/acc_data[25] +2.64 ps, 0 failing (limit 8 ps) PASS
+    level_clock_skew SS group u_part0 ... offset 0.0337 ns limit 0.0300 ns FAIL
+    level_clock_skew SS group u_part1 ... offset 0.0322 ns limit 0.0300 ns FAIL
+    level_clock_skew SS bridge cfg_clk ... offset 0.0241 ns limit 0.0300 ns PASS
+    level_clock_skew SS port registers 604 worst u_cfg.irq$_SDFF_PN0_ offset -0.0720 ns limit 0.0300 ns FAIL
+    level_clock_skew FF port registers 604 worst u_cfg.irq$_SDFF_PN0_ offset -0.0341 ns limit 0.0300 ns FAIL
+    flat_timing func SS setup wns -0.1041 ns ... partition 0.0132 top -0.0424 boundary -0.1041 FAIL
+    flat_timing func SS hold wns 0.0278 ns ... PASS
+    flat_timing func FF setup wns 0.0781 ns ... PASS;  hold wns 0.0124 ns ... PASS
+    flat_timing shift SS setup 3.3169 ns PASS, hold 0.0278 ns PASS
+    flat_timing shift FF setup 3.4958 ns PASS, hold 0.0126 ns PASS
+
+The IR sum's earlier figure of 3.07% on VSS had added the partition's VDD
+drop; per rail it is 2.97%. The view agreement that run T5 left at 7.8 ps
+holds on T6 at 6.9 ps. Flat timing's three worst functional paths at SS
+(-104.1, -90.1 and -44.9 ps) run from ``scan_in[9]``, ``[11]`` and ``[10]`` to
+scan flops in ``u_part3``; the functional constraints give these two cycles
+through the partition's scan pins (``scan_func.sdc``), and the flat script's
+constraints do not carry that multicycle yet, so they are timed at one
+cycle. Without them the functional miss is the top's own -42.4 ps. Each
+script's fault target was not run again in this session.

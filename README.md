@@ -75,8 +75,12 @@ Open, all in `signoff/pending`:
   T6E) keeps every wire and swaps thresholds only, which leaves setup
   unchanged since the worst path is already SLVT; its rerouting version
   reached +5.8 ps before rerouting but the reroute did not converge.
-* The own scripts (flat timing, level skew, view agreement, IR sum) have not
-  been run on run T6's sign-off outputs.
+* Own scripts on run T6's sign-off outputs (record T6E): the IR sum passes
+  (2.48% VDD, 2.97% VSS against 3%) and the partition views agree with flat
+  timing within 6.9 ps (limit 8); level skew fails (u_part0 and u_part1
+  33.7 and 32.2 ps late at SS, u_cfg.irq 72.0 ps early), and flat timing
+  fails at SS on three scan_in paths that it times at one cycle where the
+  functional constraints give two, beside the top's own -42.4 ps.
 * The narrowed top's layout (placed and clock tree built, routing not
   finished), its sign-off, the pin comparison between revisions (now part
   of `make signoff`), the hand-off of both revisions and release 1.0.
