@@ -474,11 +474,21 @@ alike. The tree builder's macro tree gave the register tree 175 ps of delay
 buffers in run T3, which this layout avoids.
 
 Once routed, run T6's partition copies came out 22 to 34 ps after the top's
-registers at SS and 10 to 20 ps after them at FF. The last buffers now aim
-15 ps earlier (``TOP_PARTITION_CLOCK_LEAD``). That took three BUFx4 stages at
-the register tree's root in runs T7 and TN1, and in 20 ps steps: the base's
-copies came out 17 to 29 ps early at SS and pass, the narrowed top's 30 to
-43 ps early. Finer root stages are open work.
+registers at SS and 10 to 20 ps after them at FF. With the last buffers aimed
+15 ps earlier, the register tree took three BUFx4 root stages of about 20 ps
+each in runs T7 and TN1. The base's copies came out 17 to 29 ps early at SS,
+the narrowed top's 30 to 43 ps early, since the strongest last buffer had
+left the east pair 16 ps ahead of the west pair. The trunk now aims 5 ps
+early (``TOP_PARTITION_CLOCK_LEAD``). Root stages are added until no copy is
+late, and each copy then gets up to two BUFx2 stages in front of its last
+buffer and a size for that buffer, chosen together, since a last buffer's
+size alone moves its pin by a few ps.
+
+Leaves that span more than 30 um (``TOP_LEAF_SPAN``, width and height
+together) are cut along their longer side, and each part gets a twin of the
+leaf at its centre. The port register balance below can hang registers of
+a whole branch on one leaf, and a BUFx8 leaf over 52 um of the spine gave
+73 ps of clock slew at TT in run TN1, against 60 ps allowed.
 
 The tree builder's branch points fall over the partitions, where no cell can
 stand, and legalizing moved one of them to the column's south end. After the
@@ -512,6 +522,11 @@ the gate, and a late one there stays. No leaf climbs onto the net of a
 clock gate or of the clock pin: in run T7 the command group's leaves had
 climbed onto the output of its ICGx1, which then drove 17 loads at a slew of
 425 ps.
+The layout flow repairs input hold 25 ps early (``input_hold_margin`` in its
+constraints, zero in sign-off's). Once routed, the port registers' clock in
+run T7 came down its long branch to the west strip up to 40 ps after the mean
+at FF, where the flow had placed it 10 ps ahead, and ``lk_field[35]`` missed
+hold by 29.9 ps.
 Leaving out the scan ports and the gated registers left ``u_engine.hold_q[63]``
 54.3 ps and ``u_cfg.irq`` 72 ps early at SS in run T6.
 Clock gates, behind one wrapper, gate the node words of each partition one word

@@ -32,10 +32,13 @@ if {![info exists scan_control_delay]} {
 if {![info exists scan_share]} {
   set scan_share 0.6
 }
+if {![info exists input_hold_margin]} {
+  set input_hold_margin 0
+}
 
 # Lookup link, west edge
 set_input_delay {*}$core -max 540 [get_ports lk_*]
-set_input_delay {*}$core -min 0 [get_ports lk_*]
+set_input_delay {*}$core -min [expr {-$input_hold_margin}] [get_ports lk_*]
 set_output_delay {*}$core -max 540 [get_ports res_*]
 set_output_delay {*}$core -min 0 [get_ports res_*]
 
@@ -47,7 +50,7 @@ set_output_delay {*}$core -min 0 [get_ports ev_*]
 set axi_inputs [get_ports s_axi_* -filter "direction == input"]
 set axi_outputs [get_ports {s_axi_* irq} -filter "direction == output"]
 set_input_delay {*}$config -max 830 $axi_inputs
-set_input_delay {*}$config -min 0 $axi_inputs
+set_input_delay {*}$config -min [expr {-$input_hold_margin}] $axi_inputs
 set_output_delay {*}$config -max 830 $axi_outputs
 set_output_delay {*}$config -min 0 $axi_outputs
 
@@ -66,11 +69,11 @@ for {set chain 0} {$chain < 15} {incr chain} {
   lappend core_scan_out [get_ports "scan_out\[$chain\]"]
 }
 set_input_delay {*}$core -max [expr {$scan_share * $clk_period}] $core_scan_in
-set_input_delay {*}$core -min 0 $core_scan_in
+set_input_delay {*}$core -min [expr {-$input_hold_margin}] $core_scan_in
 set_output_delay {*}$core -max [expr {$scan_share * $clk_period}] $core_scan_out
 set_output_delay {*}$core -min 0 $core_scan_out
 
 set_input_delay {*}$config -max [expr {$scan_share * $cfg_clk_period}] [get_ports {scan_in[15]}]
-set_input_delay {*}$config -min 0 [get_ports {scan_in[15]}]
+set_input_delay {*}$config -min [expr {-$input_hold_margin}] [get_ports {scan_in[15]}]
 set_output_delay {*}$config -max [expr {$scan_share * $cfg_clk_period}] [get_ports {scan_out[15]}]
 set_output_delay {*}$config -min 0 [get_ports {scan_out[15]}]

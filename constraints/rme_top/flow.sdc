@@ -12,6 +12,12 @@ set scan_control_delay 0
 # Scan chain ports at the functional clock, with the share of func
 set scan_share 0.3
 
+# Input hold is repaired 25 ps early. The port registers' clock comes down
+# long branches to the west strip, and once routed their arrival at FF lay up
+# to 40 ps after the mean that sign-off measures the input budgets from, where
+# the flow had them 10 ps ahead (run T7: lk_field[35] -29.9 ps).
+set input_hold_margin 25
+
 source constraints/rme_top/common.sdc
 source constraints/rme_top/scan_func.sdc
 

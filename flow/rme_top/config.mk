@@ -117,12 +117,17 @@ export LAYER_PARASITICS_FILE = flow/scripts/stage_setup.tcl
 export PRE_CTS_TCL = flow/scripts/top_pre_cts.tcl
 export TOP_SRAM_MASTERS = fakeram7_256x34 fakeregfile_128x64
 export TOP_SRAM_CLOCK_LEAD = 50
-# Once routed, the partition copies' flops of run T6 came out 22 to 34 ps
-# after the top's registers at SS. The trunk aims 15 ps earlier than the
-# views' insertion delay asks. In run T7 that put the copies 17 to 29 ps
-# early at SS; in run TN1 the register tree's three 20 ps root stages
-# overshot and the narrowed copies came out 30 to 43 ps early.
-export TOP_PARTITION_CLOCK_LEAD = 15
+# The trunk aims TOP_PARTITION_CLOCK_LEAD ps earlier than the views'
+# insertion delay asks. Without a lead, run T6's copies came out 22 to 34 ps
+# late at SS once routed; with 15 ps, run T7's came out 17 to 29 ps early,
+# and in run TN1 the register tree's 20 ps root stages overshot, leaving the
+# narrowed copies 30 to 43 ps early. An early copy now gets BUFx2 stages in
+# front of its last buffer after the root stages, which puts each copy within
+# a few ps of its target at placement, and the lead is 5 ps.
+export TOP_PARTITION_CLOCK_LEAD = 5
+# Leaves of the top's tree span at most this many um, width and height
+# together (flow/scripts/top_clock_split.tcl).
+export TOP_LEAF_SPAN = 30
 export CTS_ARGS = -sink_clustering_enable \
 	-buf_list {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L} \
 	-sink_clustering_size 16 -sink_clustering_max_diameter 25 -distance_between_buffers 50

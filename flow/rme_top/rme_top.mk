@@ -91,7 +91,9 @@ top-timing: top-place
 TOP_LATE_FLOW = $(TOP_FLOW)
 TOP_CTS_HOOKS = flow/scripts/top_pre_cts.tcl flow/scripts/top_post_cts.tcl \
 	flow/scripts/top_clock_balance.tcl flow/scripts/top_clock_ports.tcl \
-	flow/scripts/top_clock_procs.tcl flow/scripts/top_clock_report.tcl
+	flow/scripts/top_clock_procs.tcl flow/scripts/top_clock_report.tcl \
+	flow/scripts/top_clock_split.tcl flow/rme_top/config.mk \
+	constraints/rme_top/flow.sdc constraints/rme_top/common.sdc
 
 .PHONY: top-cts top-route top-eco top-eco-finish top-final top-stage-report top-image top-eco-names
 

@@ -22,3 +22,9 @@ foreach inst [$block getInsts] {
       [ord::dbu_to_microns [expr {$aligned - $x}]]]
   }
 }
+
+# Hold delay cells
+# The repair after global routing adds more of them, which keep a free site
+# on each side as after the tree.
+set_placement_padding -masters [lsort -unique [lmap cell [get_lib_cells $::env(HOLD_DELAY_CELLS)] { get_name $cell }]] \
+  -left 1 -right 1

@@ -119,50 +119,54 @@ foreach stage [concat $root [lmap pin $partition_pins { net_driver [$pin getNet]
   puts [format "Trunk stage %s %s: %.1f ps" [$stage getName] [[$stage getMaster] getName] \
     [get_property $output arrival_max_rise]]
 }
+# Last buffers' sizes against the partitions' target, and their offsets
+proc partition_offsets {pins insertion} {
+  set target [expr {[clock_mean clk] - $insertion}]
+  return [lmap pin $pins { expr {[clock_arrival_at [sta_pin $pin] clk $::clock_corner] - $target} }]
+}
+proc size_last_buffers {last_buffers pins insertion candidates} {
+  foreach last $last_buffers pin $pins {
+    set sta_pin [sta_pin $pin]
+    set best ""
+    foreach candidate $candidates {
+      $last swapMaster [[ord::get_db] findMaster $candidate]
+      set target [expr {[clock_mean clk] - $insertion}]
+      set error [expr {[clock_arrival_at $sta_pin clk $::clock_corner] - $target}]
+      if {$best eq "" || abs($error) < abs($best_error)} {
+        set best $candidate
+        set best_error $error
+      }
+    }
+    $last swapMaster [[ord::get_db] findMaster $best]
+    puts [format "Partition clock %s/%s: %s, %+.1f ps from the target of %.1f ps" \
+      [[$pin getInst] getName] [[$pin getMTerm] getName] $best $best_error $target]
+  }
+}
 # The partition pins are aimed TOP_PARTITION_CLOCK_LEAD earlier still,
 # since the copies' flops came out late once routed.
 lassign [partition_insertion $::clock_corner] shortest longest insertion
 set insertion [expr {$insertion + $::env(TOP_PARTITION_CLOCK_LEAD)}]
 set candidates {BUFx16f_ASAP7_75t_L BUFx12_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx4_ASAP7_75t_L \
   BUFx3_ASAP7_75t_L BUFx2_ASAP7_75t_L}
-set target [expr {[clock_mean clk] - $insertion}]
-foreach last $last_buffers pin $partition_pins {
-  set sta_pin [sta_pin $pin]
-  set best ""
-  foreach candidate $candidates {
-    $last swapMaster [[ord::get_db] findMaster $candidate]
-    set error [expr {[clock_arrival_at $sta_pin clk $::clock_corner] - $target}]
-    if {$best eq "" || abs($error) < abs($best_error)} {
-      set best $candidate
-      set best_error $error
-    }
-  }
-  $last swapMaster [[ord::get_db] findMaster $best]
-  puts [format "Partition clock %s/%s: %s, %+.1f ps from the target of %.1f ps" \
-    [[$pin getInst] getName] [[$pin getMTerm] getName] $best $best_error $target]
-}
+size_last_buffers $last_buffers $partition_pins $insertion $candidates
 
 # Register tree root delay
 # Where even the strongest last buffer leaves the partitions late, BUFx4
 # stages between the pin and the register tree's root delay every top
-# register alike until the partitions' flops meet them.
+# register alike. Stages are added until no partition is late, and the
+# early ones then take back what the 20 ps steps overshot. Stopped at the first partition on time, the
+# narrowed top of run TN1 left the east pair 11 ps early and the west pair
+# 5 ps late at placement, and its copies came out 30 to 43 ps early once
+# routed.
 set register_loads {}
 foreach iterm [$clock_net getITerms] {
   if {[$iterm isInputSignal] && [$iterm getInst] ne $root} {
     lappend register_loads $iterm
   }
 }
-proc partition_lateness {pins insertion} {
-  set target [expr {[clock_mean clk] - $insertion}]
-  set late {}
-  foreach pin $pins {
-    lappend late [expr {[clock_arrival_at [sta_pin $pin] clk $::clock_corner] - $target}]
-  }
-  return [tcl::mathfunc::min {*}$late]
-}
 set stages 0
 set chain_net $clock_net
-while {[partition_lateness $partition_pins $insertion] > 10.0 && $stages < 8} {
+while {[tcl::mathfunc::max {*}[partition_offsets $partition_pins $insertion]] > 3.0 && $stages < 8} {
   set stage [add_clock_buffer clk_register_delay_$stages BUFx4_ASAP7_75t_L $chain_net \
     [expr {$pin_x + 1.0}] [expr {$core_y1 - 2.0 - 0.27 * $stages}]]
   set chain_net [[$stage findITerm Y] getNet]
@@ -172,8 +176,61 @@ while {[partition_lateness $partition_pins $insertion] > 10.0 && $stages < 8} {
   estimate_parasitics -placement
   incr stages
 }
-puts [format "Register tree: %d delay stages, partitions at least %+.1f ps from their target" $stages \
-  [partition_lateness $partition_pins $insertion]]
+puts [format "Register tree: %d delay stages, partitions %s ps from their target before sizing" $stages \
+  [join [lmap offset [partition_offsets $partition_pins $insertion] { format %+.1f $offset }] " "]]
+# Each copy then takes its own delay: up to two BUFx2 stages in front of its
+# last buffer, and the last buffer's size, chosen together. The pairs share
+# a branch buffer, so a choice moves the twin by up to 14 ps, and the choice
+# is made twice over all four.
+proc set_partition_stages {last count} {
+  set block [ord::get_db_block]
+  set input [$last findITerm A]
+  foreach name {delay_more delay} {
+    set stage [$block findInst [$last getName]_$name]
+    if {$stage eq "NULL"} {
+      continue
+    }
+    set stage_net [[$stage findITerm Y] getNet]
+    $input connect [[$stage findITerm A] getNet]
+    odb::dbInst_destroy $stage
+    odb::dbNet_destroy $stage_net
+  }
+  lassign [iterm_centre $input] x y
+  foreach name [lrange {delay delay_more} 0 [expr {$count - 1}]] {
+    set stage [add_clock_buffer [$last getName]_$name BUFx2_ASAP7_75t_L [$input getNet] $x [expr {$y + 0.27}]]
+    $input connect [[$stage findITerm Y] getNet]
+  }
+  estimate_parasitics -placement
+}
+foreach pass {0 1} {
+  foreach last $last_buffers pin $partition_pins {
+    set best ""
+    foreach count {0 1 2} {
+      set_partition_stages $last $count
+      foreach candidate $candidates {
+        $last swapMaster [[ord::get_db] findMaster $candidate]
+        set error [lindex [partition_offsets [list $pin] $insertion] 0]
+        if {$best eq "" || abs($error) < abs([lindex $best 2])} {
+          set best [list $count $candidate $error]
+        }
+      }
+    }
+    lassign $best count candidate
+    set_partition_stages $last $count
+    $last swapMaster [[ord::get_db] findMaster $candidate]
+  }
+}
+foreach last $last_buffers pin $partition_pins {
+  set stages 0
+  foreach name {delay delay_more} {
+    if {[[ord::get_db_block] findInst [$last getName]_$name] ne "NULL"} {
+      incr stages
+    }
+  }
+  puts [format "Partition clock %s: %s after %d delay stages, %+.1f ps from its target" \
+    [[$pin getInst] getName] [[$last getMaster] getName] $stages \
+    [lindex [partition_offsets [list $pin] $insertion] 0]]
+}
 
 # SRAM clock trunk
 # The action SRAM and the counter files are clocked ahead of the registers,

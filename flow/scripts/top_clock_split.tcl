@@ -1,0 +1,83 @@
+# Wide leaves of the top's tree, split
+# The port register balance hangs registers of one branch on a leaf of their
+# own, and such a leaf can reach across the spine: in run TN1 the leaf
+# clkbuf_leaf_75_clk_regs (BUFx8) drove 16 flops over 52 um, and its far
+# flops saw 73.2 ps of clock slew at the typical corner, over the 60 ps
+# allowed (run T7: 61.6 ps). A leaf whose registers span more than
+# TOP_LEAF_SPAN um, width and height together, is cut along its longer side
+# into as many parts of equal count as the span needs, and each part after
+# the first gets a twin of the leaf at its centre, fed from the leaf's input.
+source flow/scripts/top_clock_procs.tcl
+set block [ord::get_db_block]
+set span_limit $::env(TOP_LEAF_SPAN)
+
+proc clocked_register {iterm} {
+  set master [[$iterm getInst] getMaster]
+  return [expr {[[$iterm getMTerm] getName] eq "CLK" && ([string match *DFF* [$master getName]] || \
+    [string match SDF* [$master getName]])}]
+}
+
+set split 0
+set twins 0
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if {[$master isBlock] || ![string match BUF* [$master getName]]} {
+    continue
+  }
+  set output [$inst findITerm Y]
+  set input [$inst findITerm A]
+  if {$output eq "NULL" || $input eq "NULL" || [set net [$output getNet]] eq "NULL" \
+      || [$net getSigType] ne "CLOCK" || [$input getNet] eq "NULL"} {
+    continue
+  }
+  # A leaf drives register clock pins alone.
+  set sinks {}
+  set leaf 1
+  foreach iterm [$net getITerms] {
+    if {$iterm eq $output} {
+      continue
+    }
+    if {![clocked_register $iterm]} {
+      set leaf 0
+      break
+    }
+    lappend sinks [list $iterm {*}[iterm_centre $iterm]]
+  }
+  if {!$leaf || [llength $sinks] < 4} {
+    continue
+  }
+  set xs [lmap sink $sinks { lindex $sink 1 }]
+  set ys [lmap sink $sinks { lindex $sink 2 }]
+  set width [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
+  set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+  set span [expr {$width + $height}]
+  if {$span <= $span_limit} {
+    continue
+  }
+  set count [expr {min(int(ceil($span / $span_limit)), [llength $sinks] / 2)}]
+  set sorted [lsort -real -index [expr {$width >= $height ? 1 : 2}] $sinks]
+  set size [expr {int(ceil(double([llength $sorted]) / $count))}]
+  set base [string map {\\ "" [ _ ] "" . _} [$inst getName]]
+  for {set part 0} {$part < $count} {incr part} {
+    set members [lrange $sorted [expr {$part * $size}] [expr {($part + 1) * $size - 1}]]
+    if {![llength $members]} {
+      continue
+    }
+    set x [expr {[tcl::mathop::+ {*}[lmap sink $members { lindex $sink 1 }]] / [llength $members]}]
+    set y [expr {[tcl::mathop::+ {*}[lmap sink $members { lindex $sink 2 }]] / [llength $members]}]
+    if {$part == 0} {
+      $inst setLocation [ord::microns_to_dbu $x] [ord::microns_to_dbu $y]
+      continue
+    }
+    set twin [add_clock_buffer ${base}_split$part [$master getName] [$input getNet] $x $y]
+    foreach sink $members {
+      [lindex $sink 0] connect [[$twin findITerm Y] getNet]
+    }
+    incr twins
+  }
+  puts [format "Split leaf %s: %d registers over %.1f um in %d parts" [$inst getName] \
+    [llength $sinks] $span $count]
+  incr split
+}
+puts "Split $split leaves of the top's tree with $twins twin buffers"
+global_connect
