@@ -68,6 +68,9 @@ puts "Moved [move_off_partitions] cells off the partitions"
 detailed_placement
 estimate_parasitics -placement
 puts "Moved $moved clock buffers onto their branches"
+source flow/scripts/top_clock_split.tcl
+detailed_placement
+estimate_parasitics -placement
 
 # Partition trunk
 # The partition pins are fed from the clk pin by a trunk of our own: a root

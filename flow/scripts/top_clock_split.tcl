@@ -1,6 +1,6 @@
 # Wide leaves of the top's tree, split
-# The port register balance hangs registers of one branch on a leaf of their
-# own, and such a leaf can reach across the spine: in run TN1 the leaf
+# Leaves reach across the spine, once the port register balance has hung
+# registers of one branch on a leaf of their own: in run TN1 the leaf
 # clkbuf_leaf_75_clk_regs (BUFx8) drove 16 flops over 52 um, and its far
 # flops saw 73.2 ps of clock slew at the typical corner, over the 60 ps
 # allowed (run T7: 61.6 ps). A leaf whose registers span more than
@@ -10,6 +10,10 @@
 source flow/scripts/top_clock_procs.tcl
 set block [ord::get_db_block]
 set span_limit $::env(TOP_LEAF_SPAN)
+if {![info exists ::leaf_split_round]} {
+  set ::leaf_split_round 0
+}
+incr ::leaf_split_round
 
 proc clocked_register {iterm} {
   set master [[$iterm getInst] getMaster]
@@ -69,7 +73,7 @@ foreach inst [$block getInsts] {
       $inst setLocation [ord::microns_to_dbu $x] [ord::microns_to_dbu $y]
       continue
     }
-    set twin [add_clock_buffer ${base}_split$part [$master getName] [$input getNet] $x $y]
+    set twin [add_clock_buffer ${base}_split${::leaf_split_round}_$part [$master getName] [$input getNet] $x $y]
     foreach sink $members {
       [lindex $sink 0] connect [[$twin findITerm Y] getNet]
     }
