@@ -190,6 +190,12 @@ proc balance_port_registers {pass} {
 # A climbing leaf loads the net above it and delays its siblings there, which
 # left a port leaf 57 ps late in run T4, so a second pass follows.
 balance_port_registers 0
+# Leaves that the first pass made wide are split ahead of the second, which
+# then balances the new twins. Split after both passes, the twins loaded the
+# long west branch and left lk_valid_q 37.3 ps late at placement.
+source flow/scripts/top_clock_split.tcl
+detailed_placement
+estimate_parasitics -placement
 balance_port_registers 1
 
 remove_idle_clock_buffers

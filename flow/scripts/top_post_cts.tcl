@@ -24,8 +24,6 @@ unset_dont_use [get_lib_cells $::env(HOLD_DELAY_CELLS)]
 repair_timing_helper
 set_dont_use $::env(DONT_USE_CELLS)
 source flow/scripts/top_clock_ports.tcl
-# The port balance can give the port registers of a whole branch one leaf.
-source flow/scripts/top_clock_split.tcl
 # Hold delay cells keep a site free on each side. In run T7 the repair put
 # 94 of them, with 147 BUFx2, into a 14 um square at the column's north end
 # (69% dense), where detailed routing left two shorts and two spacing
