@@ -366,12 +366,17 @@ origin, so its M9 straps over the kept area lie exactly where they were.
 The drop analysis feeds the block at a model of the chip's power bumps. They
 stand on a 40 um grid from the die's south-west corner, in a checkerboard of
 VDD and VSS, and each bump is a 16 um pad that feeds the M9 straps of its net
-passing under it. ``make top-bumps`` generates the feed points from the top's
-floorplan database into ``signoff/rme_top.bumps.toml`` and, with
-``REVISION=narrow``, into ``signoff/rme_top_narrow.bumps.toml``. The narrowed
-model keeps the feed points over the kept area and drops those on the straps
-in the strip, which leaves 56 on each net against 58 on VDD and 60 on VSS in
-the base. If the chip's bump map differs from this model, the drop figures
+passing under it along the pad's whole width. Each such strap gets a feed
+point at the middle of every 4 um of that width. ``make top-bumps`` generates
+the feed points from the top's floorplan database into
+``signoff/rme_top.bumps.toml`` and, with ``REVISION=narrow``, into
+``signoff/rme_top_narrow.bumps.toml``. The narrowed model keeps the feed
+points over the kept area and drops those on the straps in the strip, which
+leaves 224 on each net against 232 on VDD and 240 on VSS in the base. With
+one point a strap at the bump's centre, run T7 dropped 2.46% on VSS at the
+counter files in the column's south-west corner, 40 um from the nearest VSS
+bump. Fed along the pad, the same layout drops 1.96% (``signoff run --only
+ir`` on run T7's database). If the chip's bump map differs from this model, the drop figures
 below do not apply.
 
 The static drop of 3% per rail is shared between the levels, 1.0% inside
