@@ -159,8 +159,11 @@ export SKIP_ANTENNA_REPAIR_POST_DRT = 1
 
 # Post-route ECO
 # Repair on the routed top's own extraction aims 10 ps above the target,
-# since that extraction reads as sign-off does (run T6E).
+# since that extraction reads as sign-off does (run T6E). Its hold repair
+# aims only 5 ps above: with 15 ps, run TN1E took 375 hold buffers, and the
+# new route around them took setup from -37.3 to -78.5 ps.
 export TOP_ECO_SETUP_MARGIN = 10
+export TOP_ECO_HOLD_MARGIN = 5
 
 # Final stage
 # The routed partition's layout is merged into the top's GDS.

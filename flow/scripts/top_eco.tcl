@@ -36,10 +36,26 @@ foreach inst [$block getInsts] {
 # router follows every edit from here on.
 remove_fillers
 global_route -start_incremental
+
+# Partition clock pins
+# The partitions' views are written for 12 ps of clock slew at their pin. A
+# BUFx2 as last buffer gave more, the flops inside came out later than the
+# views say, and at SS the views read hold at P0's and P1's inputs up to
+# 15 ps better than flat timing (run T8). Each last buffer is at least a
+# BUFx6f.
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] ne "rme_part"} continue
+  set last [net_driver [[$inst findITerm clk] getNet]]
+  if {$last ne "" && [regexp {^BUFx[234]_} [[$last getMaster] getName]]} {
+    puts "ECO: [$last getName] from [[$last getMaster] getName] to BUFx6f_ASAP7_75t_L"
+    $last swapMaster [[ord::get_db] findMaster BUFx6f_ASAP7_75t_L]
+  }
+}
+
 repair_design -slew_margin $::env(SLEW_MARGIN) -cap_margin $::env(CAP_MARGIN) -verbose
 repair_timing -setup -setup_margin $::env(TOP_ECO_SETUP_MARGIN) -verbose
 unset_dont_use [get_lib_cells $::env(HOLD_DELAY_CELLS)]
-repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -verbose
+repair_timing -hold -hold_margin $::env(TOP_ECO_HOLD_MARGIN) -verbose
 set_dont_use $::env(DONT_USE_CELLS)
 
 # New and resized cells
