@@ -45,17 +45,17 @@ rme_top,timed_endpoints,11688
 rme_top,wire_length_um,325562
 rme_top_narrow,bench_latency_cycles,17
 rme_top_narrow,bench_lookups_gps,1.1905
-rme_top_narrow,cell_area_um2,2122.32
+rme_top_narrow,cell_area_um2,2163.77
 rme_top_narrow,core_area_um2,61066.8
 rme_top_narrow,die_area_um2,62237.1
 rme_top_narrow,excepted_endpoints,64
 rme_top_narrow,exceptions,8
-rme_top_narrow,hold_slack_ns,-0.007862
+rme_top_narrow,hold_slack_ns,-0.018776
 rme_top_narrow,max_delays_ns,10.8333
 rme_top_narrow,multicycles,3
 rme_top_narrow,period_ns,0.833333
-rme_top_narrow,power_mw,173.491
-rme_top_narrow,setup_slack_ns,-0.037341
+rme_top_narrow,power_mw,173.632
+rme_top_narrow,setup_slack_ns,-0.083466
 rme_top_narrow,synth_cells,10567
 rme_top_narrow,timed_endpoints,11688
-rme_top_narrow,wire_length_um,313343
+rme_top_narrow,wire_length_um,317392
