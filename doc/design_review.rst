@@ -253,8 +253,9 @@ top-level bench ``tb/rme_tb.sv``, and the others are flow runs.
      - serious
      - M8 and M9 straps every 5.4 um, M5 straps every 1.08 um over the
        counter files, and the bump model's feed points taken again from the
-       new grid. Partition and top drop are added per rail against 3%.
-     - Run T6 (ir check); ``make ir-sum``
+       new grid, four along each strap under a pad. Partition and top drop
+       are added per rail against 3%.
+     - Runs T6 and T8 (ir check: 1.96% VSS in T8); ``make ir-sum``
    * - 27
      - Synthesis inferred the event FIFO's words and the encoder's group
        registers as memories, widened them and named their bits apart from
@@ -271,8 +272,9 @@ top-level bench ``tb/rme_tb.sv``, and the others are flow runs.
        in both clocks, the scan chains' ends included, and ``cfg_clk`` is
        balanced at the bridge registers. No leaf climbs onto a clock gate's
        net (the cause of T7's late command group).
-     - Runs T6 and T7 (``clocks`` check: ``clk`` port skew passes in T7,
-       ``cfg_clk`` fails); ``make level-skew``
+     - Runs T7 and T8 (``clocks`` check: both port skews pass in T8,
+       ``cfg_clk`` failed in T7); ``make level-skew``, where ``u_cfg.irq``
+       still fails the 30 ps bound at SS in T8
 
 Cases 29 to 35 come from a review of the narrowed revision's floorplan
 against the requirements and the specification, before its layout.

@@ -18,10 +18,9 @@ one is built with ``REVISION=narrow``. Where this page names no revision,
 what it says holds for both.
 
 The base partition is signed off (run P5), and so is the narrowed partition
-(run PN1); both were rebuilt with the same figures for this hand-off. The
-base top (run T7) and the narrowed top (run TN1) are routed to GDS and
-judged whole, and both leave misses open, so neither is signed off. The
-README lists the misses.
+(run PN1). The base top (run T8) and the narrowed top (run TN2) are routed
+to GDS and judged whole, and both leave timing misses open, so neither is
+signed off. The README lists the misses.
 
 Outline
 -------
@@ -302,10 +301,13 @@ The committed run records give only these insertion figures:
 
 The routed insertion delay of each clock pin at each corner is given by the
 hand-off Liberty of each revision, and the step that writes each view also
-reports both clocks' latency at its corner. The figures of the current runs
-are not in this page yet. The narrowed revision has none, since its top has
-not been routed, and the narrowed partition's record (PN1) does not state
-its insertion delay.
+reports both clocks' latency at its corner. Routed and extracted, the base
+top of run T8 (``make level-skew``) clocks its ``clk`` registers at a mean
+of 373 ps at SS and 236 ps at FF, its ``cfg_clk`` registers at 358 and
+205 ps, and its SRAMs 57 and 23 ps ahead of the ``clk`` mean. The narrowed top of
+run TN2 clocks them at 411 and 261 ps, 372 and 215 ps, and 97 and 50 ps
+ahead.
+The narrowed partition's record (PN1) does not state its insertion delay.
 
 Scan
 ----
@@ -404,35 +406,34 @@ each partition copy with the partition run's own measured power.
      - 1.0%
      - PN1
    * - ``rme_top``, base
-     - 1.87%
-     - 2.46%, fails
+     - 1.48%
+     - 1.96%
      - 2.0%
-     - T6
+     - T8
    * - both levels, base
-     - 2.48%
-     - 2.97%
+     - 2.09%
+     - 2.46%
      - 3.0%
-     - T6E, IR sum on T6 and P5
+     - IR sum on T8 and P5
    * - ``rme_top``, narrowed
-     - 1.88%
-     - 2.48%, fails
+     - 1.49%
+     - 1.97%
      - 2.0%
-     - TN1
+     - TN2
    * - both levels, narrowed
-     - 2.40%
-     - 2.98%
+     - 2.01%
+     - 2.47%
      - 3.0%
-     - IR sum on TN1 and PN1
+     - IR sum on TN2 and PN1
 
-The base top of run T7 reads the same 1.87% and 2.46% as run T6. At the
-requirements' macro powers, ``make ir-estimate`` puts the top's drop at
-0.95% VDD and 1.02% VSS in the base (run T7) and 1.03% and 1.08% in the
-narrowed top (run TN1); its calibration at sign-off's powers reads within
-9% of sign-off. These are estimates, beside the signed-off figures above.
+At the requirements' macro powers, ``make ir-estimate`` puts the top's drop
+at 0.67% VDD and 0.77% VSS in the base (run T8) and 0.81% VDD and 0.82% VSS in the
+narrowed top (run TN2); its calibration at sign-off's powers reads within 7%
+of sign-off. These are estimates, beside the signed-off figures above.
 
 Every figure in this table rests on the SRAM powers below and is an
-estimate. The base top's VSS miss lies at one of the counter files in the
-west column (run T6).
+estimate. The top's worst drop lies at the counter files in the column's
+south-west corner, 40 um from the nearest VSS bump, in both revisions.
 
 SRAM power
 ~~~~~~~~~~
@@ -463,11 +464,13 @@ and its extracted parasitics, each corner in a session of its own. With both
 corners loaded, the fast view would take the slow clock-to-output and hide
 hold misses. The views' input checks are tabulated by input slew, and their
 inputs carry the kit's 320 ps slew limit. Flat checks cover the gap between
-the views and the partition's own netlist. In run T6E, the views agreed with
-flat timing within 6.9 ps (limit 8 ps). Flat timing then failed only on
-three ``scan_in`` paths that the flat script timed at one cycle where the
-constraints give two (the script has carried the two cycles since, and has
-not been run again), besides the top's own -42.4 ps. Each revision uses its
+the views and the partition's own netlist. The views are written for 12 ps
+of clock slew at the partition's ``clk`` pin, so the pin must be driven that
+sharply. In run T8 the BUFx2 last buffers of P0 and P1 gave more, and the
+views read hold at SS up to 15.0 ps better than flat timing (limit 8 ps);
+setup at SS and both checks at FF agreed within 6.1 ps. Flat timing of T8
+passes every partition and boundary path and fails only on the top's own
+paths. Each revision uses its
 own partition's views, base from P5 and narrowed from PN1, and they are not
 interchangeable.
 

@@ -182,3 +182,33 @@ estimates.
      - pass (LVS: 2 shorts)
      - 2,214
      - `T7 <t7-top-routed.rst>`_
+   * - T8
+     - ``rme_top``
+     - clock rework, routed, GDS, whole sign-off run
+     - -64.1
+     - -1,895 (sign-off)
+     - -2.8 (SS), -1.2 (FF)
+     - 0 (global); 0 router markers
+     - pass (LVS clean)
+     - 2,177
+     - `T8 <t8-top-routed.rst>`_
+   * - T8E
+     - ``rme_top``
+     - post-route ECO on T8, new route, own extraction, no sign-off run
+     - -134.2 (ECO stage)
+     - -257 (ECO stage)
+     - -2.4 (SS, ECO stage)
+     - 0 router markers
+     - not judged
+     - not measured
+     - `T8 <t8-top-routed.rst>`_
+   * - TN2
+     - ``rme_top``, narrowed
+     - clock rework, routed, GDS, whole sign-off run
+     - -83.5
+     - -6,424 (sign-off)
+     - -18.8 (FF)
+     - 0 (global); 0 router markers
+     - pass (LVS clean)
+     - 2,164
+     - `TN2 <tn2-top-narrow-routed.rst>`_

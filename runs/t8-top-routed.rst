@@ -106,3 +106,60 @@ took seven rounds in place of 20.
 
 .. image:: images/t8_rme_top_final_worst_path.png
    :width: 100%
+
+Own scripts on T8
+-----------------
+
+Run on the sign-off outputs of T8 and P5 (``build/status``); each fault
+target failed its damaged input as it should.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Script
+     - T8
+   * - flat timing, func SS setup
+     - -64.1 ps (top, 95 endpoints), partition +13.2 ps, boundary +11.2 ps
+   * - flat timing, hold at SS / FF
+     - -2.8 / -1.2 ps (the two scan links of the top); boundary +84.7 /
+       +35.4 ps
+   * - flat timing, shift
+     - setup passes (+3.12 ns), hold as in func
+   * - level skew, copies at SS / FF
+     - +11.7 to +21.8 ps / +1.2 to +5.2 ps, pass
+   * - level skew, bridge / port registers at SS
+     - -1.1 ps, pass / ``u_cfg.irq`` -47.8 ps, fail (-25.6 ps at FF, pass)
+   * - view agreement (limit 8 ps)
+     - SS hold fails: the views read hold at P1's ``key_field`` inputs up
+       to 15.0 ps better than flat timing, 189 of 380 pins over; SS setup
+       and FF pass (6.1, 2.0 and 3.3 ps)
+   * - IR sum, VSS (3%)
+     - partition 0.50% + top 1.96% = 2.46%, pass
+   * - IR estimate at the requirements' macro powers
+     - 0.67% VDD, 0.77% VSS (calibration 1.38%, 2.00% against sign-off's
+       1.48%, 1.96%)
+   * - SLVT share (limit 35%)
+     - top 15.4%, pass
+   * - scan shift, scan paths, floorplan checks
+     - pass (3 and 16 chains)
+
+``u_cfg.irq`` stays on the net of its branch buffer, where the port balance
+found it within 8 ps of its aim at placement. The view agreement miss
+follows the partition trunk: the copy search gave P0 and P1 a BUFx2 as last
+buffer, whose slew at the partition's clock pin exceeds the 12 ps that the
+views are written for (``constraints/rme_part/abstract.sdc``), so the flops
+inside come out later than the views say. The tree step still allows it.
+
+Post-route ECO, run T8E
+-----------------------
+
+``make top-eco`` on T8's router database, with a hold margin of 5 ps and
+the last buffers of P0 and P1 set to BUFx6f: the repair on the extraction
+changed 51 cells (35 slew buffers, 15 resized, 4 hold buffers) and reached
+-6.8 ps of setup on the old wires. The detailed router does not keep the
+wires already there (with only the touched nets' wires removed, its first
+round stood at 624,529 violations at 60%), so every net was routed again,
+clean after six rounds. Extracted again, setup read -134.2 ps and eight slew
+misses up to 593 ps, on slew buffers that the ECO had moved off the
+partitions into the spine, away from the nets they were to drive. The
+finish stage does not read the ECO's database, and T8 stands.

@@ -66,3 +66,40 @@ the port skew check reads, and the cfg_clk to clk paths into the access bus
 registers fail both ways. The worst setup path starts with two hold delay
 cells (144 ps) that the repair put on the output of the cfg_clk reset
 synchronizer, a net whose other loads needed hold.
+
+Own scripts on TN2
+------------------
+
+Run on the sign-off outputs of TN2 and PN1 (``build/status``); each fault
+target failed its damaged input as it should.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Script
+     - TN2
+   * - flat timing, func SS setup
+     - -83.5 ps (top, 221 endpoints), partition +32.1 ps, boundary +6.5 ps
+   * - flat timing, hold at SS / FF
+     - passes (+6.3 ps) / -27.9 ps on the top, 86 endpoints; boundary
+       +30.7 ps at FF
+   * - level skew, copies at SS / FF
+     - -19.2 to -30.5 ps / -22.1 to -32.5 ps, ``u_part3`` fails at both
+   * - level skew, bridge / port registers at SS
+     - -32.8 ps, fail / ``u_events.ev_valid`` -60.9 ps, fail
+   * - view agreement (limit 8 ps)
+     - SS hold fails (14.4 ps, 215 of 380 pins over, BUFx2 and BUFx3 last
+       buffers); SS setup and FF pass
+   * - IR sum VDD, VSS (3% each)
+     - 2.01%, 2.47%, pass
+   * - IR estimate at the requirements' macro powers
+     - 0.81% VDD, 0.82% VSS
+   * - SLVT share (limit 35%)
+     - top 14.5%, pass
+   * - pin comparison against T8
+     - passes: 269 pins in place, 33 east pins in order
+
+A post-route ECO on TN2 (``make top-eco REVISION=narrow``, the last buffers
+set to BUFx6f, 224 new or resized cells) reached -9.3 ps of setup on TN2's
+wires. It was stopped during its new route of every net, once run T8E had
+shown such a route losing what the repair gained, and nothing of it is kept.

@@ -104,30 +104,24 @@ $(TOP_RESULTS)/4_cts.odb: $(TOP_RESULTS)/3_place.odb $(TOP_CTS_HOOKS) \
 $(TOP_RESULTS)/5_route.odb: $(TOP_RESULTS)/4_cts.odb flow/scripts/top_align_partitions.tcl
 	$(TOP_LATE_FLOW) NUM_CORES=$(TOP_ROUTE_CORES) do-route
 
-# Post-route ECO on the router's database, 5_3_fillcell.odb: the partition
-# clock pins' last buffers, slew, setup and hold repair on the routed top's
-# own extraction, a new route of the whole top from its guides, then fill and
-# checks (flow/scripts/top_eco.tcl, top_eco_finish.tcl). Its database
-# 5_4_eco.odb then stands in for 5_route.odb, which the finish stage reads.
-# The router never keeps the wires already there, so the ECO routes every
-# net again. It follows the tree and routing stages' inputs, since its copy
-# leaves 5_route.odb newer than the router's output.
-TOP_ECO_CORES ?= 6
-TOP_ECO_STEP = $(TOP_LATE_FLOW) run NUM_CORES=$(TOP_ECO_CORES) CORNERS="slow fast"
-TOP_ECO_FINISH = $(TOP_ECO_STEP) RUN_SCRIPT=flow/scripts/top_eco_finish.tcl RUN_LOG_NAME_STEM=5_4_eco_finish
-TOP_ECO_SCRIPTS = flow/scripts/top_eco.tcl flow/scripts/top_eco_finish.tcl flow/scripts/top_eco_procs.tcl
-
-$(TOP_RESULTS)/5_4_eco.odb: $(TOP_ECO_SCRIPTS) $(TOP_RESULTS)/4_cts.odb flow/scripts/top_align_partitions.tcl \
-		| $(TOP_RESULTS)/5_route.odb
-	$(TOP_ECO_STEP) RUN_SCRIPT=flow/scripts/top_eco.tcl RUN_LOG_NAME_STEM=5_4_eco
-	$(TOP_ECO_FINISH)
-
-$(TOP_RESULTS)/6_final.gds: $(TOP_RESULTS)/5_4_eco.odb $(TOP_PART_GDS)
-	cp $(TOP_RESULTS)/5_4_eco.odb $(TOP_RESULTS)/5_route.odb
+$(TOP_RESULTS)/6_final.gds: $(TOP_RESULTS)/5_route.odb $(TOP_PART_GDS)
 	$(TOP_LATE_FLOW) do-finish
 	$(TOP_LATE_FLOW) do-gds
 
-top-eco: $(TOP_RESULTS)/5_4_eco.odb
+# Post-route ECO on the router's database, 5_3_fillcell.odb: the partition
+# clock pins' last buffers, slew, setup and hold repair on the routed top's
+# own extraction, a new route of the whole top from its guides, then fill and
+# checks. It writes 5_4_eco.odb, which the finish stage does not read. The
+# router never keeps the wires already there, so the ECO routes every net
+# again, and the new route moved setup far from what the repair had reached:
+# from -37.3 to -78.5 ps in run TN1E, from -64.1 to -134.2 ps in run T8E.
+TOP_ECO_CORES ?= 6
+TOP_ECO_STEP = $(TOP_LATE_FLOW) run NUM_CORES=$(TOP_ECO_CORES) CORNERS="slow fast"
+TOP_ECO_FINISH = $(TOP_ECO_STEP) RUN_SCRIPT=flow/scripts/top_eco_finish.tcl RUN_LOG_NAME_STEM=5_4_eco_finish
+
+top-eco:
+	$(TOP_ECO_STEP) RUN_SCRIPT=flow/scripts/top_eco.tcl RUN_LOG_NAME_STEM=5_4_eco
+	$(TOP_ECO_FINISH)
 
 # Its second part alone, on the ECO's routed database
 top-eco-finish:

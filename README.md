@@ -11,39 +11,40 @@ are two revisions: the base, and a narrowed one that gives the east
 neighbour a strip of 7% of the base's width and keeps every other pin where
 it was.
 
-![Routed base top, run T7: west column, spine along the north edge, four partitions](runs/images/t7_rme_top_final_all.png)
+![Routed base top, run T8: west column, spine along the north edge, four partitions](runs/images/t8_rme_top_final_all.png)
 
 The design is **not signed off**. Both partitions are: `SIGNOFF PASS
 rme_part` and `SIGNOFF PASS rme_part_narrow`, 29 checks each (runs P5 and
-PN1, rebuilt from an empty build folder at commit c807189 with the same
-figures). Both tops are routed to GDS and judged whole, and neither passes:
-the base top of run T7 misses setup by 118.4 ps and hold by 29.9 ps and has
-two shorts, and the narrowed top of run TN1 misses setup by 37.3 ps and hold
-by 7.9 ps and has one router marker. Every miss stands in `signoff/pending`
-with its figure and cause. The base's best setup figure is still run T6's
--42.4 ps, from commit f2b47a4. Figures below are from commit 79e0cfc's
-runs, T7 and TN1, unless a run is named.
+PN1). Both tops are routed to GDS, clean in routing, LVS and DRC, and judged
+whole, and neither passes timing. The base top of run T8 misses setup by
+64.1 ps on the scrubber's pass count and hold by 2.8 ps on two scan links,
+and passes every other check of the command. The narrowed top of run TN2
+misses setup by 83.5 ps, hold by 18.8 ps at FF, `clk` port skew (60.9 ps)
+and clock slew at TT (63.1 ps). Every miss stands in `signoff/pending` with
+its figure and cause. Figures below are from commit 18d6da2's runs, T8 and
+TN2 (bump model c8086e9), unless a run is named.
 
 ## Targets and measured results
 
 | Target | Specification | Base | Narrowed |
 |---|---|---|---|
-| Setup at SS, after routing | slack at every corner | partition +13.2 ps (P5); top -118.4 ps (T7), -42.4 ps (T6) | partition +21.5 ps (PN1); top -37.3 ps (TN1) |
-| Hold at FF | slack at every corner | partition +12.7 ps (P5); top -29.9 ps (T7) | partition +6.0 ps (PN1); top -7.9 ps (TN1) |
+| Setup at SS, after routing | slack at every corner | partition +13.2 ps (P5); top -64.1 ps (T8) | partition +21.5 ps (PN1); top -83.5 ps (TN2), -37.3 ps (TN1) |
+| Hold | slack at every corner | partition +12.7 ps (P5); top -2.8 ps at SS, -1.2 ps at FF (T8) | partition +6.0 ps (PN1); top -18.8 ps at FF (TN2) |
 | Lookup rate | at least 1.19 G/s | 1.1905 G/s (bench `test=workload`) | same RTL |
 | Key to result | at most 20 cycles, constant | 17 (bench) | same RTL |
-| Port skew (sign-off, 5% of the period) | 41.7 ps `clk`, 83.3 ps `cfg_clk` | `clk` passes; `cfg_clk` 148.0 ps (T7) | `clk` 47.4 ps; `cfg_clk` passes (TN1) |
-| Flops of both levels within 30 ps at SS | own script `make level-skew` | copies -17.2 to -28.5 ps, pass; bridge +35.8 ps (T7) | copies -29.7 to -43.1 ps, three fail (TN1) |
-| Static IR drop | 1.0% partition, 2.0% top, 3% summed | partition 0.61%, 0.50%; top 1.87% VDD, 2.46% VSS; sum 2.48%, 2.97% (P5, T7) | partition 0.52%, 0.50%; top 1.88%, 2.48%; sum 2.40%, 2.98% (PN1, TN1) |
-| Top drop at the requirements' macro powers | estimate | 0.95% VDD, 1.02% VSS (T7, `make ir-estimate`) | 1.03%, 1.08% (TN1) |
-| Slew (320 ps) | no miss | 22 pins on `cfg_clk` leaf inputs (T7) | 2 pins (TN1) |
-| Clock slew at TT | at most 60 ps | partition 35.2 ps; top 61.6 ps (T7) | partition 39.2 ps; top 73.2 ps (TN1) |
-| DRC, LVS, routing | clean | partition clean; top DRC clean, 2 shorts, 4 markers (T7) | partition clean; top 1 marker (TN1) |
-| SLVT share | at most 35% | partition 11.7%, top 17.3% | partition 11.6%, top 14.3% |
+| Port skew (sign-off, 5% of the period) | 41.7 ps `clk`, 83.3 ps `cfg_clk` | 27.0 ps, 47.8 ps, pass (T8) | `clk` 60.9 ps; `cfg_clk` passes (TN2) |
+| Flops of both levels within 30 ps at SS and FF | own script `make level-skew` | copies +11.7 to +21.8 ps, bridge -1.1 ps, pass; `u_cfg.irq` -47.8 ps at SS, fails (T8) | copies -19.2 to -30.5 ps at SS, `u_part3` fails; bridge -32.8 ps; `u_events.ev_valid` -60.9 ps (TN2) |
+| Partition views against flat timing | own script `make view-agreement`, 8 ps | SS hold 15.0 ps, fails; SS setup and FF pass (T8) | SS hold 14.4 ps, fails; SS setup and FF pass (TN2) |
+| Static IR drop | 1.0% partition, 2.0% top, 3% summed | partition 0.61%, 0.50%; top 1.48% VDD, 1.96% VSS; sum 2.09%, 2.46% (P5, T8) | partition 0.52%, 0.50%; top 1.49%, 1.97%; sum 2.01%, 2.47% (PN1, TN2) |
+| Top drop at the requirements' macro powers | estimate | 0.67% VDD, 0.77% VSS (T8, `make ir-estimate`) | 0.81%, 0.82% (TN2) |
+| Slew (320 ps) | no miss | none (T8) | none (TN2) |
+| Clock slew at TT | at most 60 ps | partition 35.2 ps; top 50.8 ps (T8) | partition 39.2 ps; top 63.1 ps (TN2) |
+| DRC, LVS, routing | clean | clean (P5, T8) | clean (PN1, TN2) |
+| SLVT share | at most 35% | partition 11.7%, top 15.4% (T8) | partition 11.6%, top 14.5% (TN2) |
 | Outline | about 2.5 to 1; at most 66,929 um2 | 409.05 x 163.62 um | 380.376 x 163.62 um |
 | Channels | at most 12 um | 10.15 um (column to P0), 10.37 um | 10.15 um, 10.04 um |
-| Pins | narrowed keeps west, north, south pins and east order | | `make compare-pins` passes: 269 in place, 33 in order |
-| Power, `test=workload` | | partition 30.9 mW, top 173.8 mW with four partitions (T7) | 30.9 mW, 173.5 mW |
+| Pins | narrowed keeps west, north, south pins and east order | | `make compare-pins` passes on T8 and TN2: 269 in place, 33 in order |
+| Power, `test=workload` | | partition 30.9 mW, top 173.8 mW with four partitions (T8) | 30.9 mW, 173.6 mW (TN2) |
 
 `RULES` stays at 240. The placed partition has about 13,400 cells and the
 placed top about 12,300, so the design comes to about 66,000 placed cells,
@@ -58,37 +59,44 @@ self-checking benches (`tb/`), constraints by level and mode
 (`constraints/`), both levels' flows with our own floorplan, power grid,
 scan, clock and repair hooks (`flow/`), both partitions' sign-off, the pin
 comparison between revisions and the hand-off views of both revisions
-(`make handoff`, into `build/handoff/base` and `build/handoff/narrow`).
+(`make handoff`, into `build/handoff/base` and `build/handoff/narrow`). At
+both tops, routing, LVS, DRC, static drop, slew and capacitance pass
+sign-off, and so do the base's port skew and clock slew.
 
 Open, all in `signoff/pending`:
 
-* Setup and hold at the top. In T7 the port register balance hung the
-  configuration command group's clock leaves on its clock gate's output,
-  which made those registers 150 ps late; the flow no longer allows that,
-  but it has not been run since. Repair margins (T7, TN1), threshold swaps
-  and sizing (T6E) and a post-route ECO with a new route (`make top-eco`,
-  TN1E: +10.7 ps on the old extraction, -78.5 ps once routed again) have not
-  closed setup.
-* The static VSS drop at the counter file in the column's south-west
-  corner, 2.46% and 2.48% against 2.0%. The locked `[power.macro_mw]` adds
-  the requirements' macro power to each macro's Liberty power, so each
-  counter file draws about 9.6 mW where the requirements take 3 mW; at the
-  requirements' powers the estimate is 1.02% and 1.08%. This limit
-  misstates the requirements and is listed as such.
-* Routing markers and shorts in the column's north end (T7) and one marker
-  at P0's west edge (TN1); port skew, clock slew and the cross-level skew
-  of the narrowed top; slew misses; flat timing (`flat_timing`) and level
-  skew (`level_clock_skew`) as own-script rows.
+* Base setup, -64.1 ps on 95 endpoints (T8). The scrubber's pass count
+  takes its enable from a compare with the engine's `done_part`, and
+  synthesis joins that enable at the foot of the increment's carry chain;
+  the path crosses the column on long wires. The next group, into
+  `u_events.words`, misses by 44 ps. Attempts: the SRAM trunk (T6), repair
+  margins (T7), threshold swaps and sizing (T6E), the clock rework (T8,
+  from -118.4 ps), and post-route ECOs with a new route (TN1E, T8E). The
+  ECO's repair reached -6.8 ps on T8's wires, but the router does not keep
+  the wires already there, and the new route read -134.2 ps.
+* Base hold, -2.8 ps on two scan links of `u_engine` (T8).
+* `u_cfg.irq` 47.8 ps ahead of the `cfg_clk` mean at SS (`make
+  level-skew`, limit 30 ps; sign-off's port skew passes at 47.8 of 83.3 ps).
+* The partition views read hold at SS up to 15.0 ps better than flat timing
+  at P0 and P1 (`make view-agreement`, limit 8 ps): their BUFx2 last buffers
+  drive the clock pins more slowly than the 12 ps that the views are
+  written for. The tree step still allows that size.
+* The narrowed top (TN2): setup -83.5 ps and hold -18.8 ps at FF, both on
+  `cfg_clk` to `clk` paths into the access bus registers, `clk` port skew
+  60.9 ps at the event output registers, and clock slew 63.1 ps at TT. Its
+  register tree spread over 173 ps at placement against 137 ps in the base.
+* Flat timing (`flat_timing`) and level skew (`level_clock_skew`) as
+  own-script rows, and the view agreement (`view_agreement`).
 * `make signoff` has not been run as one command from a clean checkout. Its
-  steps were run one by one in this rebuild.
+  steps were run one by one.
 
 ## Release 1.0
 
 Release 1.0 has not been made. The release bars of `signoff run --release`
-allow nothing open, and not every remaining miss has yet met three
-different, well-founded attempts (the VSS drop and the routing markers have
-had fewer), so `--release` was not run. Until then the hand-off views of
-runs T7 and TN1 stand as unreleased.
+allow nothing open, and not every remaining miss has met three different,
+well-founded attempts: the narrowed top's port skew and clock slew and the
+view agreement have had one or two, so `--release` was not run. Until then
+the hand-off views of runs T8 and TN2 stand as unreleased.
 
 ## Tools
 
