@@ -148,7 +148,8 @@ found it within 8 ps of its aim at placement. The view agreement miss
 follows the partition trunk: the copy search gave P0 and P1 a BUFx2 as last
 buffer, whose slew at the partition's clock pin exceeds the 12 ps that the
 views are written for (``constraints/rme_part/abstract.sdc``), so the flops
-inside come out later than the views say. The tree step still allows it.
+inside come out later than the views say. The tree step now keeps the last
+buffers at BUFx6f or stronger, which has not been run yet.
 
 Post-route ECO, run T8E
 -----------------------
