@@ -81,7 +81,7 @@ Open, all in `signoff/pending`:
   at P0 and P1 (`make view-agreement`, limit 8 ps): their BUFx2 last buffers
   drive the clock pins more slowly than the 12 ps that the views are
   written for. The tree step now keeps the last buffers at BUFx6f or
-  stronger (commit after 9c0877c, not yet run).
+  stronger (commit 0fad146, not yet run).
 * The narrowed top (TN2): setup -83.5 ps and hold -18.8 ps at FF, both on
   `cfg_clk` to `clk` paths into the access bus registers, `clk` port skew
   60.9 ps at the event output registers, and clock slew 63.1 ps at TT. Its
