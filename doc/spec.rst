@@ -482,10 +482,10 @@ left the east pair 16 ps ahead of the west pair. The trunk now aims 5 ps
 early (``TOP_PARTITION_CLOCK_LEAD``). Root stages are added until no copy is
 late, and each copy then gets up to two BUFx2 stages in front of its last
 buffer and a size for that buffer, chosen together, since a last buffer's
-size alone moves its pin by a few ps. The last buffer is at least a BUFx6f,
-because the partition's views are written for 12 ps of clock slew at its
-pin. With BUFx2 there, the views read hold at SS 15 ps better than flat
-timing in run T8.
+size alone moves its pin by a few ps. The partition's views are written for
+12 ps of clock slew at its pin, and with the BUFx2 last buffers that the
+search chose for P0 and P1 in run T8 the views read hold at SS 15 ps better
+than flat timing.
 
 Leaves that span more than 30 um (``TOP_LEAF_SPAN``, width and height
 together) are cut along their longer side, and each part gets a twin of the

@@ -148,8 +148,11 @@ found it within 8 ps of its aim at placement. The view agreement miss
 follows the partition trunk: the copy search gave P0 and P1 a BUFx2 as last
 buffer, whose slew at the partition's clock pin exceeds the 12 ps that the
 views are written for (``constraints/rme_part/abstract.sdc``), so the flops
-inside come out later than the views say. The tree step now keeps the last
-buffers at BUFx6f or stronger, which has not been run yet.
+inside come out later than the views say. A trial from the same placement
+whose tree step kept the last buffers at BUFx6f or stronger left the copies
+10.9 to 12.7 ps ahead of the mean at placement, but its register tree spread
+over 169 ps (T8: 137 ps), and global route read -125.2 ps of setup on the
+event words. It was stopped there, and the tree step stays as for T8.
 
 Post-route ECO, run T8E
 -----------------------

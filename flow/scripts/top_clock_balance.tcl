@@ -149,11 +149,8 @@ proc size_last_buffers {last_buffers pins insertion candidates} {
 # since the copies' flops came out late once routed.
 lassign [partition_insertion $::clock_corner] shortest longest insertion
 set insertion [expr {$insertion + $::env(TOP_PARTITION_CLOCK_LEAD)}]
-# The views are written for 12 ps of clock slew at the partition's pin. In
-# runs T8 and TN2 the copy search chose BUFx2 and BUFx3, and at SS the views
-# read hold at those copies' inputs 15 ps better than flat timing. Their
-# delay now comes from the BUFx2 stages in front of them alone.
-set candidates {BUFx16f_ASAP7_75t_L BUFx12_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx6f_ASAP7_75t_L}
+set candidates {BUFx16f_ASAP7_75t_L BUFx12_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx4_ASAP7_75t_L \
+  BUFx3_ASAP7_75t_L BUFx2_ASAP7_75t_L}
 size_last_buffers $last_buffers $partition_pins $insertion $candidates
 
 # Register tree root delay
@@ -302,8 +299,7 @@ while {[tcl::mathfunc::min {*}[sram_lateness $sram_last $sram_target]] < -15.0 &
 }
 foreach {last iterm} $sram_last {
   set best ""
-  foreach candidate {BUFx16f_ASAP7_75t_L BUFx12_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx6f_ASAP7_75t_L \
-      BUFx4_ASAP7_75t_L BUFx3_ASAP7_75t_L BUFx2_ASAP7_75t_L} {
+  foreach candidate $candidates {
     $last swapMaster [[ord::get_db] findMaster $candidate]
     set error [expr {[clock_arrival_at [sta_pin $iterm] clk $::clock_corner] - $sram_target}]
     if {$best eq "" || abs($error) < abs($best_error)} {

@@ -80,8 +80,10 @@ Open, all in `signoff/pending`:
 * The partition views read hold at SS up to 15.0 ps better than flat timing
   at P0 and P1 (`make view-agreement`, limit 8 ps): their BUFx2 last buffers
   drive the clock pins more slowly than the 12 ps that the views are
-  written for. The tree step now keeps the last buffers at BUFx6f or
-  stronger (commit 0fad146, not yet run).
+  written for. A trial from T8's placement that kept the last buffers at
+  BUFx6f or stronger left the copies within 13 ps of the mean, but its
+  register tree spread over 169 ps (T8: 137 ps) and global route read
+  -125.2 ps of setup, so it was stopped and the tree step is as for T8.
 * The narrowed top (TN2): setup -83.5 ps and hold -18.8 ps at FF, both on
   `cfg_clk` to `clk` paths into the access bus registers, `clk` port skew
   60.9 ps at the event output registers, and clock slew 63.1 ps at TT. Its
