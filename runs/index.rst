@@ -202,6 +202,17 @@ estimates.
      - not judged
      - not measured
      - `T8 <t8-top-routed.rst>`_
+   * - T8B
+     - ``rme_top``
+     - T8's placement, last buffers at least BUFx6f, stopped after global
+       route
+     - -125.2 (global route)
+     - not judged
+     - not judged
+     - 0 (global)
+     - not judged
+     - not measured
+     - `T8 <t8-top-routed.rst>`_
    * - TN2
      - ``rme_top``, narrowed
      - clock rework, routed, GDS, whole sign-off run
