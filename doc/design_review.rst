@@ -341,3 +341,77 @@ against the requirements and the specification, before its layout.
      - Corrected: the AND register stands over P0; the spine is 28.67 um
        shorter.
      - The specification's pipeline table
+
+Cases 36 to 42 come from a review of the event offer registers against the
+requirements and the plan. Run T9 missed setup by 78.3 ps on the path from
+the partitions' event findings to the event FIFO's words, and the offer
+registers now hold every finding for one cycle before the FIFO takes it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 36 8 32 20
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - 36
+     - The floorplan section registered only the partitions' findings, while
+       the interface held every finding. With the action stage's finding
+       unheld, the events that share a cycle, and so those that the drop
+       rule keeps, would change.
+     - major
+     - Every finding, the action stage's included, is held one cycle. Both
+       documents say so.
+     - ``+test=events`` with exact event edges (*k* + 14 and *k* + 18 as
+       written) and exact drop counts
+   * - 37
+     - The core reset table did not name the offer registers. A finding
+       held over a reset would be written after it.
+     - major
+     - The offer valid bits are cleared by the core reset, and the reset
+       table lists them.
+     - ``+test=core_reset``, which fails on any event after the reset that
+       no new lookup explains; the four-state check of the own scripts
+       (a finding held at the reset edge is not set up on purpose)
+   * - 38
+     - A ``CTRL`` bit 1 write that meets findings in flight had no defined
+       outcome.
+     - minor
+     - The bit is applied in the cycle in which the FIFO takes a finding.
+       A finding made while the bit was set but taken after it was cleared
+       is neither written nor counted.
+     - ``+test=events`` (``event_enable_cut``): bit 1 cleared and set while
+       findings arrive at every other edge, with the stream and
+       ``EV_DROP`` matched against the FIFO model
+   * - 39
+     - The enable must also gate dropped events and the drop interrupt, and
+       an offer must never be held while the FIFO is full.
+     - minor
+     - The FIFO sees only findings with bit 1 set, so gated findings are
+       neither written nor dropped. An offer is taken or dropped in its one
+       cycle.
+     - ``+test=events``, overflow with an exact drop count and the enable
+       cut
+   * - 40
+     - The fix rests on where the placer puts the offer registers. Next to
+       their sources, the long wire would still stand in front of the
+       FIFO's placement logic.
+     - minor
+     - Judged on the routed top.
+     - Runs T10 and TN4
+   * - 41
+     - Both revisions carry the same RTL, so the narrowed top must be built
+       again from it.
+     - minor
+     - Both tops are built from this RTL.
+     - Runs T10 and TN4; ``make compare-pins``
+   * - 42
+     - The registers add area and scan length, and the data bits would
+       toggle with every slot if loaded without their valid bit.
+     - note
+     - 68 registers after synthesis (5 valid bits and 63 data bits, the
+       constant fields removed). Each data word loads only with its valid
+       bit, and only the valid bits are reset.
+     - Runs T10 and TN4 (scan shift, power)

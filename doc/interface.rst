@@ -559,9 +559,13 @@ from the action stage and one from each partition. In a cycle that begins with
 partitions 0 to 3. The rest are dropped and added to ``EV_DROP``. A cycle
 therefore never begins with more than seven words. A word written in a cycle
 leaves on ``ev_data`` at the earliest in the next cycle. A lookup or scrub
-read presented for edge *k* offers its partition events to the FIFO in the
-cycle after edge *k* + 12 and its action-stage event in the cycle after edge
-*k* + 16, so the events of one cycle come from different slots. A drop sets ``IRQ_STATUS`` bit 1.
+read presented for edge *k* finds its partition events in the cycle after
+edge *k* + 12 and its action-stage event in the cycle after edge *k* + 16.
+Each finding is held for one cycle in an offer register, so the FIFO takes
+the partition events in the cycle after edge *k* + 13 and the action-stage
+event in the cycle after edge *k* + 17, and the events of one cycle come from
+different slots. ``CTRL`` bit 1 is applied in the cycle in which the FIFO
+takes an event. A drop sets ``IRQ_STATUS`` bit 1.
 
 .. list-table::
    :header-rows: 1
@@ -610,8 +614,8 @@ pin high. The handshake then follows as under AXI4-Lite behaviour.
      - What it clears
      - What it keeps
    * - ``rst_n`` alone
-     - Lookups in flight, ``res_valid`` and ``ev_valid`` low, the event FIFO,
-       ``EV_DROP``, the scrubber's position and ``SCRUB_PASSES``, the engine's
+     - Lookups in flight, ``res_valid`` and ``ev_valid`` low, the event FIFO
+       and the findings in its offer registers, ``EV_DROP``, the scrubber's position and ``SCRUB_PASSES``, the engine's
        command and busy state, a kept bitmap beat 0, the counters' forwarding
        state.
      - Every table, counter, action entry and the fallback register; all

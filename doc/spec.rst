@@ -335,7 +335,15 @@ therefore has two regions.
   ends at the AND register and the priority encoder over P0. Only the encoded rule then turns the corner into the column. The event
   FIFO is placed by the placer near its candidates in the spine, and its head
   register drives the east pins across the rest of the spine within the
-  330 ps budget (191 ps of slack in run T2).
+  330 ps budget (191 ps of slack in run T2). Every event finding, the action
+  stage's as well as the partitions', is registered in an offer register
+  before the FIFO takes it. In run T9
+  the finding of P0, made over the west end of the spine, reached the FIFO's
+  places 160 um east in the same cycle and missed setup by 78.3 ps on 118
+  endpoints of the FIFO (``lookup_stage_q[12]`` to ``u_events.words``), after
+  ten attempts at placement, clock and repair. The offer registers split
+  that path, and the events leave one cycle later (see the event stream in
+  the interface document); the result latency is unchanged.
 
 The encoder first stood in the column's north-east corner, where the whole
 240-bit AND result had to turn from the spine into the column. Global routing

@@ -216,7 +216,6 @@ class Tables:
         self.bitmap = [[[0] * INTERVALS, [0] * INTERVALS] for _ in range(FIELDS)]
         self.action = [0] * ENTRIES
         self.fallback = 0
-        self.events_enabled = True
 
     # table commands
 
@@ -324,14 +323,15 @@ class Tables:
             fallback = True
         action = self.fallback if fallback else word.data
 
+        # The findings are made whatever CTRL bit 1 says: the enable acts only
+        # where the FIFO takes them (EventFifo.enabled).
         events = [None] * (1 + FIELDS)
-        if self.events_enabled:
-            if word.status != CLEAN:
-                kind = KIND_LOOKUP_CORRECTED if word.status == CORRECTED else KIND_LOOKUP_UNCORRECTABLE
-                events[0] = event_word(kind, UNIT_ACTION, 0, action_index)
-            for p, status in enumerate(partitions):
-                if status.kind:
-                    events[1 + p] = event_word(status.kind, p, status.mem, status.index)
+        if word.status != CLEAN:
+            kind = KIND_LOOKUP_CORRECTED if word.status == CORRECTED else KIND_LOOKUP_UNCORRECTABLE
+            events[0] = event_word(kind, UNIT_ACTION, 0, action_index)
+        for p, status in enumerate(partitions):
+            if status.kind:
+                events[1 + p] = event_word(status.kind, p, status.mem, status.index)
         return Result(entry, action, fallback, partitions, action_index, word.status, events)
 
 

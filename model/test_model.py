@@ -459,8 +459,11 @@ def test_fallback_register_replaces_action_255():
     assert result.action_index == 255 and result.action_status == m.UNCORRECTABLE
     assert result.events == [event(2, 4, 0, 255), None, None, event(2, 2, 3, 255), None]
 
-    tables.events_enabled = False
-    assert tables.lookup((6, 0, 0, 0)).events == [None] * 5
+    # with CTRL bit 1 clear the FIFO takes none of these findings
+    fifo = m.EventFifo()
+    fifo.enabled = False
+    assert run_fifo(fifo, [result.events, []]) == [None, None]
+    assert fifo.words == [] and fifo.dropped == 0
 
 
 # order and bound rules

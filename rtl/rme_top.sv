@@ -498,11 +498,18 @@ module rme_top
     .access_rdata      (counter_rdata)
   );
 
-  // Partition events leave in cycle 12 and the action stage's in cycle 16,
-  // each in the cycle its finding is registered. A lookup reports the most
-  // severe finding of the partition, and software reads report nothing.
+  // Partition events are found in cycle 12 and the action stage's in cycle
+  // 16, each in the cycle its finding is registered. A lookup reports the
+  // most severe finding of the partition, and software reads report nothing.
+  // The findings wait one cycle in the offer registers, and the FIFO takes
+  // them in cycles 13 and 17: the partitions' flags sit along the spine, up
+  // to 160 um from the FIFO, and their kinds, the wire and the FIFO's places
+  // do not fit one cycle together.
+  logic [4:0]       offer_valid;
+  logic [4:0][31:0] offer_data;
+  logic [4:0]       offer_valid_q;
+  logic [4:0][31:0] offer_data_q;
   logic [4:0]       candidate_valid;
-  logic [4:0][31:0] candidate_data;
   logic [3:0]       part_kind [PARTS];
 
   always_comb begin
@@ -525,19 +532,39 @@ module rme_top
   end
 
   always_comb begin
-    candidate_valid[0] = ctrl_event_enable && action_event_valid;
-    candidate_data[0] = action_event_data;
+    offer_valid[0] = action_event_valid;
+    offer_data[0] = action_event_data;
     for (int p = 0; p < PARTS; p++) begin
-      candidate_valid[p+1] = ctrl_event_enable && (part_kind[p] != 4'd0);
-      candidate_data[p+1] = {part_kind[p], 3'(p), mem_q[p], index_q[p], 15'd0};
+      offer_valid[p+1] = part_kind[p] != 4'd0;
+      offer_data[p+1] = {part_kind[p], 3'(p), mem_q[p], index_q[p], 15'd0};
     end
   end
+
+  always_ff @(posedge clk) begin
+    if (!core_rst_n)
+      offer_valid_q <= '0;
+    else
+      offer_valid_q <= offer_valid;
+  end
+
+  // The data are read only with their valid bit, so they need no reset, and
+  // they load only with it, so they do not toggle with every slot.
+  for (genvar k = 0; k < 5; k++) begin : g_offer
+    always_ff @(posedge clk) begin
+      if (offer_valid[k])
+        offer_data_q[k] <= offer_data[k];
+    end
+  end
+
+  // The event enable is applied where the FIFO writes, so that with it clear
+  // no word is written, whenever its finding was made.
+  assign candidate_valid = {5{ctrl_event_enable}} & offer_valid_q;
 
   rme_events u_events (
     .clk            (clk),
     .rst_n          (core_rst_n),
     .candidate_valid(candidate_valid),
-    .candidate_data (candidate_data),
+    .candidate_data (offer_data_q),
     .ev_valid       (ev_valid),
     .ev_data        (ev_data),
     .drop_count     (drop_count),

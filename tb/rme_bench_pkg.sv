@@ -635,7 +635,7 @@ package rme_bench_pkg;
     return w;
   endfunction
 
-  function automatic expect_t expect_lookup(logic [63:0] key, bit use_ovr, bit events_on);
+  function automatic expect_t expect_lookup(logic [63:0] key, bit use_ovr);
     expect_t x;
     bit fallback;
     int entry;
@@ -651,7 +651,7 @@ package rme_bench_pkg;
         model_note = $sformatf("key %h reaches a word of partition %0d never written", key, p);
       if (w.kind == 2 || w.kind == 3)
         fallback = 1'b1;
-      if (w.kind != 0 && events_on) begin
+      if (w.kind != 0) begin
         x.ev_on[p + 1] = 1'b1;
         x.ev_word[p + 1] = event_word(w.kind, p, w.mem, w.index);
       end
@@ -670,7 +670,7 @@ package rme_bench_pkg;
       if (!use_ovr && ovr_kind == OVR_NONE && entry != image_entry)
         model_note = $sformatf("key %h: the rules give entry %0d, the planted words %0d", key, entry, image_entry);
     end
-    if (cls_act[entry] != CLEAN && events_on) begin
+    if (cls_act[entry] != CLEAN) begin
       x.ev_on[0] = 1'b1;
       x.ev_word[0] = event_word(cls_act[entry] == UNCORRECTABLE ? 2 : 1, 4, 0, entry);
     end

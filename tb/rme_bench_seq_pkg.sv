@@ -30,9 +30,10 @@ package rme_bench_seq_pkg;
   localparam longint LATENCY = 17;
   localparam int AXI_LIMIT = 64;
   localparam int POLL_LIMIT = 3000;
-  // events of a key at edge k are written at k + 13 (partitions) and k + 17 (action stage)
-  localparam longint PART_EVENT_DELAY = 13;
-  localparam longint ACTION_EVENT_DELAY = 17;
+  // Findings of a key at edge k wait a cycle in the offer registers, so the FIFO writes
+  // them at edge k + 14 (partitions) and k + 18 (action stage).
+  localparam longint PART_EVENT_DELAY = 14;
+  localparam longint ACTION_EVENT_DELAY = 18;
   localparam longint EVENT_AGE = ACTION_EVENT_DELAY + 9;
 
   localparam int OP_TABLE = 1;
@@ -297,8 +298,8 @@ package rme_bench_seq_pkg;
       r.op = (op_active != 0 && op_kind == OP_TABLE) ? op_active : 0;
       r.key = s.key;
       r.len = s.len;
-      r.x0 = expect_lookup(s.key, 1'b0, events_on);
-      r.x1 = r.op != 0 ? expect_lookup(s.key, 1'b1, events_on) : r.x0;
+      r.x0 = expect_lookup(s.key, 1'b0);
+      r.x1 = r.op != 0 ? expect_lookup(s.key, 1'b1) : r.x0;
       if (model_note != "") begin
         fail({"bench: ", model_note});
         model_note = "";
@@ -424,6 +425,20 @@ package rme_bench_seq_pkg;
       hold_fallback = res_fallback;
     endfunction
 
+    static function longint event_delay(logic [31:0] word);
+      return word[27:25] == 3'd4 ? ACTION_EVENT_DELAY : PART_EVENT_DELAY;
+    endfunction
+
+    // CTRL bit 1 counts in the cycle in which the FIFO takes a finding, so a finding made
+    // while events were enabled is still lost if they are off by then.
+    static function void take_findings(longint e);
+      if (events_on)
+        return;
+      for (int i = ev_q.size() - 1; i >= 0; i--)
+        if (ev_q[i].at_edge + event_delay(ev_q[i].word) == e)
+          ev_q.delete(i);
+    endfunction
+
     static function void lookup_event(logic [31:0] word, longint e);
       int found;
       longint first;
@@ -440,7 +455,7 @@ package rme_bench_seq_pkg;
       end
       if (ev_q[found].word != word)
         fail($sformatf("event of unit %0d: expected %h, seen %h", word[27:25], ev_q[found].word, word));
-      first = ev_q[found].at_edge + 1 + (word[27:25] == 3'd4 ? ACTION_EVENT_DELAY : PART_EVENT_DELAY);
+      first = ev_q[found].at_edge + 1 + event_delay(word);
       if (e < first || e > first + 7)
         fail($sformatf("event %h of the key at edge %0d presented at edge %0d", word, ev_q[found].at_edge, e));
       ev_q.delete(found);
@@ -515,6 +530,7 @@ package rme_bench_seq_pkg;
     static function void check_event();
       longint e;
       e = edge_n + 1;
+      take_findings(e);
       if (ev_valid) begin
         if (ev_log_on)
           ev_log.push_back('{ev_data, e});
@@ -3083,7 +3099,7 @@ package rme_bench_seq_pkg;
       for (int c = 0; c < shape.len(); c++)
         if (shape[c] == "L") begin
           expect_t x;
-          x = expect_lookup(used[c], 1'b0, 1'b1);
+          x = expect_lookup(used[c], 1'b0);
           for (int u = 0; u < 5; u++)
             if (x.ev_on[u])
               insert_arrival(arrivals, '{x.ev_word[u], first + longint'(c) + (u == 0 ? action_delay : part_delay)});
@@ -3094,6 +3110,74 @@ package rme_bench_seq_pkg;
       drops = fifo_model(arrivals, out);
       total_drops += drops;
       compare_event_log(out, what);
+      reg_expect(REG_EV_DROP, 32'(total_drops));
+    endtask
+
+    // Lookups of one key in every other slot, each with a partition 0 and an action-stage
+    // finding, so that both arrive at every other edge. CTRL bit 1 is cleared and set again
+    // meanwhile, and the stream must match the FIFO model with the enable cut at one FIFO
+    // write edge for each register write, whichever unit the findings come from. The cut
+    // comes after the write's handshake and no later than the edge after its response.
+    static task event_enable_cut(logic [63:0] key, int lead, int span, longint part_delay, longint action_delay,
+                                 inout int total_drops);
+      event_t arrivals [$];
+      event_t kept [$];
+      event_t out [$];
+      slot_t slots [$];
+      expect_t x;
+      longint first;
+      longint hs_off;
+      longint hs_on;
+      logic [1:0] resp_off;
+      logic [1:0] resp_on;
+      int cuts;
+      int drops;
+      int cut_drops;
+      x = expect_lookup(key, 1'b0);
+      if (x.ev_on != 5'b00011)
+        fail($sformatf("bench: key %h finds units %b, expected the action stage and partition 0", key, x.ev_on));
+      for (int c = 0; c < 60; c++)
+        slots.push_back(c % 2 == 0 ? '{1'b1, key, 14'd64} : '{1'b0, 64'd0, 14'd0});
+      ev_log.delete();
+      ev_log_on = 1'b1;
+      fork
+        run_slots(slots, first);
+        begin
+          cycles(lead);
+          axi_write(REG_CTRL, 32'h0, 4'hf, resp_off, hs_off);
+          cycles(span);
+          axi_write(REG_CTRL, 32'h2, 4'hf, resp_on, hs_on);
+        end
+      join
+      cycles(100);
+      ev_log_on = 1'b0;
+      ev_q.delete();
+      if (resp_off != OKAY || resp_on != OKAY)
+        fail($sformatf("CTRL writes answered %b and %b", resp_off, resp_on));
+      if (hs_off < first + part_delay + 4 || hs_on + 3 > first + 56 + part_delay)
+        fail("bench: the CTRL writes fall outside the stream of findings");
+      for (int c = 0; c < slots.size(); c += 2)
+        for (int u = 0; u < 5; u++)
+          if (x.ev_on[u])
+            insert_arrival(arrivals, '{x.ev_word[u], first + longint'(c) + (u == 0 ? action_delay : part_delay)});
+      cuts = 0;
+      cut_drops = 0;
+      for (longint off = hs_off + 1; off <= hs_off + 3; off++)
+        for (longint on = hs_on + 1; on <= hs_on + 3; on++) begin
+          kept.delete();
+          foreach (arrivals[i])
+            if (arrivals[i].at_edge < off || arrivals[i].at_edge >= on)
+              kept.push_back(arrivals[i]);
+          drops = fifo_model(kept, out);
+          if (log_matches(out)) begin
+            cuts++;
+            cut_drops = drops;
+          end
+        end
+      if (cuts == 0)
+        fail($sformatf("%0d events around the CTRL writes at edges %0d and %0d, and no cut of the findings explains them",
+                       ev_log.size(), hs_off, hs_on));
+      total_drops += cut_drops;
       reg_expect(REG_EV_DROP, 32'(total_drops));
     endtask
 
@@ -3192,6 +3276,14 @@ package rme_bench_seq_pkg;
       drain();
       reg_expect(REG_EV_DROP, 32'(total_drops));
       set_ctrl(32'h2);
+
+      // events disabled and enabled again with findings in flight
+      for (int p = 1; p < FIELDS; p++)
+        restore(MEM_NODE, p, 0);
+      wait_engine_idle();
+      drain();
+      event_enable_cut(key_hit, 16, 14, part_delay, action_delay, total_drops);
+      event_enable_cut(key_hit, 21, 11, part_delay, action_delay, total_drops);
 
       // core reset clears EV_DROP
       core_reset_pulse(4);
