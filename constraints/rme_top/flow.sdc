@@ -12,11 +12,18 @@ set scan_control_delay 0
 # Scan chain ports at the functional clock, with the share of func
 set scan_share 0.3
 
-# Input hold is repaired 25 ps early. The port registers' clock comes down
+# Input hold is repaired 40 ps early. The port registers' clock comes down
 # long branches to the west strip, and once routed their arrival at FF lay up
 # to 40 ps after the mean that sign-off measures the input budgets from, where
-# the flow had them 10 ps ahead (run T7: lk_field[35] -29.9 ps).
-set input_hold_margin 25
+# the flow had them 10 ps ahead (run T7: lk_field[35] -29.9 ps). At 25 ps,
+# run T9 still missed by 21.1 ps at FF (lk_field[23]), with 41.6 ps of setup
+# to spare at SS on the same inputs. The post-route ECO reads the routed
+# tree as sign-off does, and sets the margin to 0 in TOP_INPUT_HOLD_MARGIN.
+if {[info exists ::env(TOP_INPUT_HOLD_MARGIN)]} {
+  set input_hold_margin $::env(TOP_INPUT_HOLD_MARGIN)
+} else {
+  set input_hold_margin 40
+}
 
 source constraints/rme_top/common.sdc
 source constraints/rme_top/scan_func.sdc

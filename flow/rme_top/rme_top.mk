@@ -126,9 +126,12 @@ $(TOP_RESULTS)/5_3_fillcell.odb: $(TOP_RESULTS)/4_cts.odb flow/scripts/top_align
 # hold and for the capture clock of the worst setup path. They keep every
 # cell's layout, so no cell moves and no wire changes. A flavour swap for
 # hold stands only where the cell keeps TOP_ECO_HOLD_SETUP_GUARD ps of setup.
+# Port registers more than TOP_ECO_PORT_SHARE of their clock's period from
+# the mean clock arrival (sign-off allows 5%) get their leaf's flavour
+# swapped back towards it.
 TOP_ECO_CORES ?= $(TOP_ROUTE_CORES)
 TOP_ECO_STEP = $(TOP_LATE_FLOW) run NUM_CORES=$(TOP_ECO_CORES) CORNERS="slow fast" \
-	TOP_ECO_HOLD_SETUP_GUARD=30
+	TOP_ECO_HOLD_SETUP_GUARD=30 TOP_ECO_PORT_SHARE=0.042 TOP_INPUT_HOLD_MARGIN=0
 TOP_ECO_SCRIPTS = flow/scripts/top_eco.tcl flow/scripts/top_eco_procs.tcl flow/scripts/top_clock_procs.tcl
 
 $(TOP_RESULTS)/5_4_eco_before.spef: $(TOP_RESULTS)/5_3_fillcell.odb flow/scripts/top_eco_extract.tcl

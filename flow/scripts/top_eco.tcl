@@ -15,7 +15,10 @@
 #   register first, where the cell keeps TOP_ECO_HOLD_SETUP_GUARD ps of
 #   setup;
 # * the capture leaf of the worst setup path takes a slower flavour where
-#   that raises setup slack without a hold miss at the leaf's registers.
+#   that raises setup slack without a hold miss at the leaf's registers;
+# * the leaf of a port register that lies more than TOP_ECO_PORT_SHARE of
+#   its clock's period from the mean clock arrival takes the flavour that
+#   moves it back.
 #
 # Sizing and buffering need a new route. The detailed router does not keep
 # the wires already there (with only the touched nets' wires removed, its
@@ -29,9 +32,6 @@ source flow/scripts/top_clock_procs.tcl
 
 read_db $::env(RESULTS_DIR)/5_3_fillcell.odb
 set block [ord::get_db_block]
-set ::clock_tree_built 1
-read_sdc $::env(FLOW_SDC_FILE)
-source flow/scripts/stage_setup.tcl
 source flow/scripts/top_eco_procs.tcl
 
 # What the swaps may not touch
@@ -44,14 +44,19 @@ foreach inst [$block getInsts] {
 }
 
 # The router's wires, extracted by top_eco_extract.tcl in a session that
-# writes no database
+# writes no database. The constraints come after them, so that the port
+# budgets count from the mean arrival on the routed tree, as at sign-off.
 read_spef $::env(RESULTS_DIR)/5_4_eco_before.spef
+set ::clock_tree_built 1
+read_sdc $::env(FLOW_SDC_FILE)
+source flow/scripts/stage_setup.tcl
 set register_pins [register_clock_pins]
 report_state "router's database, extracted"
 
 set setup_swaps [setup_by_flavour $::env(TOP_ECO_HOLD_MARGIN) $::env(TOP_ECO_SETUP_MARGIN) 6]
 set hold_swaps [hold_by_flavour $::env(TOP_ECO_HOLD_MARGIN) $::env(TOP_ECO_HOLD_SETUP_GUARD) 4]
 set leaf_swaps [setup_by_clock_flavour $::env(TOP_ECO_HOLD_MARGIN) 8]
+set port_swaps [port_skew_by_flavour $::env(TOP_ECO_PORT_SHARE) $::env(TOP_ECO_HOLD_MARGIN) 12]
 
 foreach inst [$block getInsts] {
   if {![dict exists $places [$inst getName]]} {
@@ -73,7 +78,7 @@ if {[bterm_boxes] ne $bterms_before} {
 if {[macro_places] ne $macros_before} {
   utl::error FLW 938 "ECO moved a macro or partition"
 }
-report_state "after $setup_swaps setup, $hold_swaps hold and $leaf_swaps leaf flavour swaps"
+report_state "after $setup_swaps setup, $hold_swaps hold, $leaf_swaps leaf and $port_swaps port leaf flavour swaps"
 
 write_db $::env(RESULTS_DIR)/5_route.odb
 puts "ECO: wrote 5_route.odb for the finish stage"

@@ -47,13 +47,16 @@ proc register_clock_pins {} {
   }
   foreach path [find_timing_paths -to $outputs -path_delay max \
       -group_path_count 100000 -endpoint_path_count 1000 -unique_paths_to_endpoint] {
+    # A scan chain's tail starts its path at QN (run T9: drop_count[17] to
+    # scan_out[12]), so the register's clock pin is taken from its cell.
     set start [get_property $path startpoint]
-    if {![get_property $start is_clock]} {
+    if {[get_ports -quiet [get_full_name $start]] ne ""} {
       continue
     }
-    set master [get_property [get_cells -of_objects $start] ref_name]
+    set inst [get_cells -of_objects $start]
+    set master [get_property $inst ref_name]
     if {[string match *DFF* $master] || [string match SDF* $master]} {
-      lappend pins $start
+      lappend pins {*}[get_pins -of_objects $inst -filter "is_clock==1"]
     }
   }
   return [lsort -unique $pins]
@@ -232,11 +235,11 @@ proc endpoint_slack {pin delay} {
 }
 
 # Hold by flavour
-# Each register-to-register path that misses hold by less than margin gets
-# slower flavours on its data cells, the launching register first, while
-# the cell's own setup slack stays above setup_guard and the design's setup
-# slack gets no worse. Paths from input ports are left to the flow's input
-# hold margin, since their budgets follow the tree.
+# Each path that misses hold by less than margin gets slower flavours on its
+# data cells, the launching register first, while the cell's own setup slack
+# stays above setup_guard and the design's setup slack gets no worse. Paths
+# from input ports count too, since the constraints are read here after the
+# extracted wires and their budgets follow the routed tree.
 proc hold_by_flavour {hold_margin setup_guard rounds} {
   set swaps 0
   for {set round 1} {$round <= $rounds} {incr round} {
@@ -247,7 +250,7 @@ proc hold_by_flavour {hold_margin setup_guard rounds} {
     foreach path [find_timing_paths -path_delay min -group_path_count 1000 -endpoint_path_count 1 \
         -slack_max $hold_margin] {
       set start [get_property $path startpoint]
-      if {[get_ports -quiet [get_full_name $start]] ne "" || ![is_register [get_cells -of_objects $start]]} {
+      if {[get_ports -quiet [get_full_name $start]] eq "" && ![is_register [get_cells -of_objects $start]]} {
         continue
       }
       set end [get_property $path endpoint]
@@ -391,4 +394,130 @@ proc output_hold_slack {cell} {
     }
   }
   return $worst
+}
+
+# Port registers by the leaf's flavour
+# Sign-off holds every port register within 5% of its clock's period of the
+# mean clock arrival at each corner, and once routed a few of them drift
+# past it (run T9: u_events.drop_count[17] 50.0 ps late at SS, against
+# 41.7). The leaf buffer of the worst such register, or the single-fanout
+# stage in front of it, takes a faster flavour if the register is late and
+# a slower one if it is early. The swap stands only where the worst offset
+# among that leaf's port registers shrinks at both corners, the design's
+# setup slack gets no worse and the hold slack at the leaf's registers stays
+# above hold_margin. Offsets are kept as shares of the clock's period.
+proc port_offsets {corner} {
+  set offsets {}
+  foreach clock {clk cfg_clk} {
+    set mean [mean_clock_arrival $clock $corner]
+    set period [get_property [get_clocks $clock] period]
+    foreach pin $::register_pins {
+      set arrival [clock_arrival_at $pin $clock $corner]
+      if {$arrival ne ""} {
+        dict set offsets [get_full_name $pin] [expr {($arrival - $mean) / $period}]
+      }
+    }
+  }
+  return $offsets
+}
+
+proc clock_driver {pin} {
+  set driver [get_pins -quiet -of_objects [get_nets -of_objects $pin] -filter "direction == output"]
+  if {[llength $driver] != 1} {
+    return ""
+  }
+  set cell [get_cells -of_objects $driver]
+  if {![regexp {^BUF} [get_property $cell ref_name]]} {
+    return ""
+  }
+  return $cell
+}
+
+proc leaf_port_pins {leaf} {
+  set pins {}
+  set net [get_nets -of_objects [get_pins -of_objects $leaf -filter "direction == output"]]
+  foreach load [get_pins -of_objects $net -filter "direction == input"] {
+    if {[get_full_name $load] in $::register_names} {
+      lappend pins [get_full_name $load]
+    }
+  }
+  return $pins
+}
+
+proc worst_offset {pins} {
+  set worst 0.0
+  foreach corner {slow fast} {
+    set offsets [port_offsets $corner]
+    foreach pin $pins {
+      if {[dict exists $offsets $pin]} {
+        set worst [expr {max($worst, abs([dict get $offsets $pin]))}]
+      }
+    }
+  }
+  return $worst
+}
+
+proc port_skew_by_flavour {share hold_margin rounds} {
+  set ::register_names [lmap pin $::register_pins { get_full_name $pin }]
+  set swaps 0
+  set tried {}
+  for {set round 1} {$round <= $rounds} {incr round} {
+    set offsets [port_offsets slow]
+    set fast_offsets [port_offsets fast]
+    set worst ""
+    set worst_offset 0.0
+    dict for {pin offset} $offsets {
+      if {$pin in $tried} continue
+      if {[dict exists $fast_offsets $pin] && abs([dict get $fast_offsets $pin]) > abs($offset)} {
+        set offset [dict get $fast_offsets $pin]
+      }
+      if {abs($offset) > abs($worst_offset)} {
+        set worst $pin
+        set worst_offset $offset
+      }
+    }
+    if {$worst eq "" || abs($worst_offset) <= $share} break
+    lappend tried $worst
+    set step [expr {$worst_offset > 0 ? -1 : 1}]
+
+    # The leaf, then the stages in front of it that feed only the leaf
+    set stages {}
+    set stage [clock_driver [get_pins $worst]]
+    while {$stage ne "" && [llength $stages] < 4} {
+      lappend stages $stage
+      set input [get_pins -of_objects $stage -filter "direction == input"]
+      set stage [clock_driver $input]
+      if {$stage ne "" && [llength [get_pins -of_objects [get_nets -of_objects \
+          [get_pins -of_objects $stage -filter "direction == output"]] -filter "direction == input"]] != 1} {
+        break
+      }
+    }
+    if {$stages eq ""} continue
+    set leaf [lindex $stages 0]
+    set pins [leaf_port_pins $leaf]
+    foreach stage $stages {
+      set before [worst_offset $pins]
+      set wns [worst_slack max]
+      set hold_before [leaf_hold $leaf]
+      set old [swap_flavour $stage $step]
+      if {$old eq ""} continue
+      set after [worst_offset $pins]
+      set new_wns [worst_slack max]
+      set new_hold [leaf_hold $leaf]
+      if {$after >= $before || $new_wns < min($wns, 0.0) || $new_hold < min($hold_before, $hold_margin)} {
+        puts [format "ECO port: %s to %s not kept: offset %.2f to %.2f%%, WNS %.1f to %.1f ps, hold %.1f to %.1f ps" \
+          [get_full_name $stage] [get_property $stage ref_name] [expr {100 * $before}] [expr {100 * $after}] \
+          $wns $new_wns $hold_before $new_hold]
+        restore_master $stage $old
+        continue
+      }
+      puts [format "ECO port: %s %s to %s for %s, offset %.2f to %.2f%% of the period, WNS %.1f to %.1f ps" \
+        [get_full_name $stage] $old [get_property $stage ref_name] $worst [expr {100 * $before}] \
+        [expr {100 * $after}] $wns $new_wns]
+      incr swaps
+      if {$after <= $share} break
+    }
+  }
+  puts "ECO port: $swaps flavour swaps on port register leaves"
+  return $swaps
 }
