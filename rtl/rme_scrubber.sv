@@ -57,6 +57,11 @@ module rme_scrubber
   logic         advance;
   logic         found;
 
+  // The pass count adds its 1 in the cycle after the pass ends, so that the
+  // completion's compares and the 16-bit add are not timed in one cycle
+  // (runs T9 and TN3 missed setup from u_engine.done_part to passes).
+  logic         pass_end_q;
+
   // requests
   assign request_valid = enable && (state_q == READ || state_q == WRITE_BACK);
   assign request_write = state_q == WRITE_BACK;
@@ -100,6 +105,7 @@ module rme_scrubber
       part_q <= 2'd0;
       index_q <= 8'd0;
       passes <= '0;
+      pass_end_q <= 1'b0;
     end else begin
       case (state_q)
         READ: begin
@@ -127,6 +133,10 @@ module rme_scrubber
         end
       endcase
 
+      pass_end_q <= 1'b0;
+      if (pass_end_q)
+        passes <= passes + 16'd1;
+
       if (advance) begin
         if (index_q != last_index) begin
           index_q <= index_q + 8'd1;
@@ -134,7 +144,7 @@ module rme_scrubber
           index_q <= 8'd0;
           if (mem_q == COMMAND_ACTION) begin
             mem_q <= COMMAND_NODE;
-            passes <= passes + 16'd1;
+            pass_end_q <= 1'b1;
           end else if (mem_q != COMMAND_BITMAP_HIGH) begin
             mem_q <= mem_q + 3'd1;
           end else if (part_q != 2'd3) begin
