@@ -39,13 +39,17 @@ proc port_register_pins {clock} {
   }
   foreach path [find_timing_paths -to $outputs -path_delay max \
       -group_path_count 100000 -endpoint_path_count 1000 -unique_paths_to_endpoint] {
+    # A path to an output starts at the register's QN, not its clock pin
+    # (run T10: the u_action.res_* registers went unbalanced, 62.6 ps late
+    # at SS once routed), so the clock pin is taken from the register's cell.
     set start [get_property $path startpoint]
-    if {![get_property $start is_clock]} {
+    if {[get_ports -quiet [get_full_name $start]] ne ""} {
       continue
     }
-    set master [get_property [get_cells -of_objects $start] ref_name]
+    set inst [get_cells -of_objects $start]
+    set master [get_property $inst ref_name]
     if {[string match *DFF* $master] || [string match SDF* $master]} {
-      lappend pins $start
+      lappend pins {*}[get_pins -of_objects $inst -filter "is_clock==1"]
     }
   }
   set clocked {}

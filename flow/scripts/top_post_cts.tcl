@@ -22,6 +22,7 @@ report_worst_slack -min
 # this repair alone, since the SRAM inputs want about 50 ps of hold.
 unset_dont_use [get_lib_cells $::env(HOLD_DELAY_CELLS)]
 repair_timing_helper
+source flow/scripts/top_input_hold.tcl
 set_dont_use $::env(DONT_USE_CELLS)
 source flow/scripts/top_clock_ports.tcl
 # Hold delay cells keep a site free on each side. In run T7 the repair put
