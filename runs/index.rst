@@ -233,3 +233,25 @@ estimates.
      - 0
      - see record
      - `T9, T9E, TN3 <t9-tn3-tops.rst>`_
+   * - T10 / TN4
+     - ``rme_top``, ``rme_top_narrow``
+     - event offer registers, from synthesis, routed, flavour ECO, whole
+       sign-off run
+     - +5.2 / +11.4
+     - 0 / 0
+     - -25.8 (FF) / -17.1 (FF)
+     - 0 router violations
+     - 0
+     - 2,203 / 2,139
+     - `T10 to TN5 <t10-t11-tops.rst>`_
+   * - T11 / TN5
+     - ``rme_top``, ``rme_top_narrow``
+     - port register list and input delay cells, from T10's and TN4's
+       placements, routed, flavour ECO, whole sign-off run
+     - +6.4 / +27.7
+     - 0 / 0
+     - -11.7 (FF) / -26.2 (FF)
+     - 0 router violations
+     - 0
+     - 2,211 / 2,149
+     - `T10 to TN5 <t10-t11-tops.rst>`_

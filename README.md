@@ -11,44 +11,40 @@ are two revisions: the base, and a narrowed one that gives the east
 neighbour a strip of 7% of the base's width and keeps every other pin where
 it was.
 
-![Routed base top, run T8: west column, spine along the north edge, four partitions](runs/images/t8_rme_top_final_all.png)
+![Routed base top, run T11: west column, spine along the north edge, four partitions](runs/images/t11_rme_top_final_all.png)
 
 The design is **not signed off**. Both partitions are: `SIGNOFF PASS
-rme_part` and `SIGNOFF PASS rme_part_narrow`, 29 checks each (runs P5 and
-PN1). Both tops are routed to GDS, clean in routing, LVS, DRC and IR at
-sign-off, and judged whole at commit 5f7b2bb (runs T9 and TN3,
-`runs/t9-tn3-tops.rst`). The base top of run T9 misses setup by 78.3 ps on
-the event words, hold by 21.1 ps at FF on lookup inputs and `clk` port skew
-(50.0 ps against 41.7). The narrowed top of run TN3 misses setup by 14.9 ps
-on two endpoints of the scrubber's pass count, clock slew at TT (65.1 ps)
-and slew at two long-wire buffers (508 ps); its hold and port skew pass.
-Every miss stands in `signoff/pending` with its figure and cause. The
-partition views are tabled by the clock pin's slew, and `make
-view-agreement` passes on both tops. The table below still gives runs T8
-and TN2 where a row names them; flat timing, level skew, IR sum, SLVT
-share and the scan checks were not run again on T9 and TN3.
+rme_part` and `SIGNOFF PASS rme_part_narrow`, 28 checks each, judged again
+on the current RTL (runs P5 and PN1). Both tops are routed to GDS and judged
+whole at commit 6b3850b (runs T11 and TN5, `runs/t10-t11-tops.rst`). Both
+meet setup at every corner, and routing, LVS, DRC, static drop, port skew
+and clock slew pass. The base top of run T11 misses hold on lookup inputs
+by 11.7 ps at FF and 3.6 ps at TT. The narrowed top of run TN5 misses hold
+on lookup inputs by 26.2 ps at FF (worst `lk_valid`) and slew at three pins
+of long spine-to-column nets (366 ps against 320). Every miss stands in
+`signoff/pending` with its figure and cause.
 
 ## Targets and measured results
 
 | Target | Specification | Base | Narrowed |
 |---|---|---|---|
-| Setup at SS, after routing | slack at every corner | partition +13.2 ps (P5); top -64.1 ps (T8) | partition +21.5 ps (PN1); top -83.5 ps (TN2), -37.3 ps (TN1) |
-| Hold | slack at every corner | partition +12.7 ps (P5); top -2.8 ps at SS, -1.2 ps at FF (T8) | partition +6.0 ps (PN1); top -18.8 ps at FF (TN2) |
+| Setup at SS, after routing | slack at every corner | partition +13.2 ps (P5); top +6.4 ps (T11) | partition +21.5 ps (PN1); top +27.7 ps (TN5) |
+| Hold | slack at every corner | partition +12.7 ps (P5); top -11.7 ps at FF, -3.6 ps at TT on lookup inputs (T11) | partition +6.0 ps (PN1); top -26.2 ps at FF, -17.7 ps at TT, -2.9 ps at SS on lookup inputs (TN5) |
 | Lookup rate | at least 1.19 G/s | 1.1905 G/s (bench `test=workload`) | same RTL |
 | Key to result | at most 20 cycles, constant | 17 (bench) | same RTL |
-| Port skew (sign-off, 5% of the period) | 41.7 ps `clk`, 83.3 ps `cfg_clk` | 27.0 ps, 47.8 ps, pass (T8) | `clk` 60.9 ps; `cfg_clk` passes (TN2) |
-| Flops of both levels within 30 ps at SS and FF | own script `make level-skew` | copies +11.7 to +21.8 ps, bridge -1.1 ps, pass; `u_cfg.irq` -47.8 ps at SS, fails (T8) | copies -19.2 to -30.5 ps at SS, `u_part3` fails; bridge -32.8 ps; `u_events.ev_valid` -60.9 ps (TN2) |
-| Partition views against flat timing | own script `make view-agreement`, 8 ps | SS hold 15.0 ps, fails; SS setup and FF pass (T8) | SS hold 14.4 ps, fails; SS setup and FF pass (TN2) |
-| Static IR drop | 1.0% partition, 2.0% top, 3% summed | partition 0.61%, 0.50%; top 1.48% VDD, 1.96% VSS; sum 2.09%, 2.46% (P5, T8) | partition 0.52%, 0.50%; top 1.49%, 1.97%; sum 2.01%, 2.47% (PN1, TN2) |
-| Top drop at the requirements' macro powers | estimate | 0.67% VDD, 0.77% VSS (T8, `make ir-estimate`) | 0.81%, 0.82% (TN2) |
-| Slew (320 ps) | no miss | none (T8) | none (TN2) |
-| Clock slew at TT | at most 60 ps | partition 35.2 ps; top 50.8 ps (T8) | partition 39.2 ps; top 63.1 ps (TN2) |
-| DRC, LVS, routing | clean | clean (P5, T8) | clean (PN1, TN2) |
-| SLVT share | at most 35% | partition 11.7%, top 15.4% (T8) | partition 11.6%, top 14.5% (TN2) |
+| Port skew (sign-off, 5% of the period) | 41.7 ps `clk`, 83.3 ps `cfg_clk` | 24.3 ps, 29.3 ps at SS, pass (T11) | 23.4 ps, 38.6 ps at SS, pass (TN5) |
+| Flops of both levels within 30 ps at SS and FF | own script `make level-skew` | `u_part0`, `u_part1` -34.7, -39.1 ps at SS; bridge -37.6 ps at SS, -46.2 ps at FF; port registers pass (T11) | copies and bridge pass; a `cfg_clk` port register +38.6 ps at SS (TN5) |
+| Partition views against flat timing | own script `make view-agreement`, 8 ps | SS hold 4.75 ps, pass (T11) | SS hold 4.86 ps, pass (TN5) |
+| Static IR drop | 1.0% partition, 2.0% top, 3% summed | partition 0.61%, 0.50%; top 1.49% VDD, 1.96% VSS; sum 2.09%, 2.46% (P5, T11) | partition 0.52%, 0.50%; top 1.49%, 1.97%; sum 2.01%, 2.47% (PN1, TN5) |
+| Top drop at the requirements' macro powers | estimate | 0.69% VDD, 0.80% VSS (T11, `make ir-estimate`) | 0.72%, 0.85% (TN5) |
+| Slew (320 ps) | no miss | none (T11) | 3 pins, 366 ps (TN5) |
+| Clock slew at TT | at most 60 ps | partition 35.2 ps; top 35.8 ps (T11) | partition 39.2 ps; top 52.8 ps (TN5) |
+| DRC, LVS, routing | clean | clean (P5, T11) | clean (PN1, TN5) |
+| SLVT share | at most 35% | partition 11.7%, top 8.2% (T11) | partition 11.6%, top 9.2% (TN5) |
 | Outline | about 2.5 to 1; at most 66,929 um2 | 409.05 x 163.62 um | 380.376 x 163.62 um |
 | Channels | at most 12 um | 10.15 um (column to P0), 10.37 um | 10.15 um, 10.04 um |
-| Pins | narrowed keeps west, north, south pins and east order | | `make compare-pins` passes on T8 and TN2: 269 in place, 33 in order |
-| Power, `test=workload` | | partition 30.9 mW, top 173.8 mW with four partitions (T8) | 30.9 mW, 173.6 mW (TN2) |
+| Pins | narrowed keeps west, north, south pins and east order | | `make compare-pins` passes on T11 and TN5: 269 in place, 33 in order |
+| Power, `test=workload` | | partition 30.9 mW, top 174.1 mW with four partitions (T11) | 30.9 mW, 173.8 mW (TN5) |
 
 `RULES` stays at 240. The placed partition has about 13,400 cells and the
 placed top about 12,300, so the design comes to about 66,000 placed cells,
@@ -64,46 +60,64 @@ self-checking benches (`tb/`), constraints by level and mode
 scan, clock and repair hooks (`flow/`), both partitions' sign-off, the pin
 comparison between revisions and the hand-off views of both revisions
 (`make handoff`, into `build/handoff/base` and `build/handoff/narrow`). At
-both tops, routing, LVS, DRC, static drop, slew and capacitance pass
-sign-off, and so do the base's port skew and clock slew.
+both tops (T11, TN5), setup at every corner, routing, LVS, DRC, static drop,
+capacitance, port skew and clock slew pass sign-off, and so does the base's
+slew. `make view-agreement` and `make ir-sum` pass on both revisions.
 
 Open, all in `signoff/pending`:
 
-* Base setup, -64.1 ps on 95 endpoints (T8). The scrubber's pass count
-  takes its enable from a compare with the engine's `done_part`, and
-  synthesis joins that enable at the foot of the increment's carry chain;
-  the path crosses the column on long wires. The next group, into
-  `u_events.words`, misses by 44 ps. Attempts: the SRAM trunk (T6), repair
-  margins (T7), threshold swaps and sizing (T6E), the clock rework (T8,
-  from -118.4 ps), and post-route ECOs with a new route (TN1E, T8E). The
-  ECO's repair reached -6.8 ps on T8's wires, but the router does not keep
-  the wires already there, and the new route read -134.2 ps.
-* Base hold, -2.8 ps on two scan links of `u_engine` (T8).
-* `u_cfg.irq` 47.8 ps ahead of the `cfg_clk` mean at SS (`make
-  level-skew`, limit 30 ps; sign-off's port skew passes at 47.8 of 83.3 ps).
-* The partition views read hold at SS up to 15.0 ps better than flat timing
-  at P0 and P1 (`make view-agreement`, limit 8 ps): their BUFx2 last buffers
-  drive the clock pins more slowly than the 12 ps that the views are
-  written for. A trial from T8's placement that kept the last buffers at
-  BUFx6f or stronger left the copies within 13 ps of the mean, but its
-  register tree spread over 169 ps (T8: 137 ps) and global route read
-  -125.2 ps of setup, so it was stopped and the tree step is as for T8.
-* The narrowed top (TN2): setup -83.5 ps and hold -18.8 ps at FF, both on
-  `cfg_clk` to `clk` paths into the access bus registers, `clk` port skew
-  60.9 ps at the event output registers, and clock slew 63.1 ps at TT. Its
-  register tree spread over 173 ps at placement against 137 ps in the base.
-* Flat timing (`flat_timing`) and level skew (`level_clock_skew`) as
-  own-script rows, and the view agreement (`view_agreement`).
+* Hold on the lookup inputs, base -11.7 ps at FF and -3.6 ps at TT (T11),
+  narrowed -26.2 ps at FF, -17.7 ps at TT and -2.9 ps at SS (TN5). The west
+  port registers' clock comes down long branches whose wire delay does not
+  scale with the corner, and sign-off times the input budget from the mean
+  arrival with 5% derates on both clock paths and no common path. The
+  flow's repair stopped on its setup margin with 107 ps of setup still free
+  at SS (T10); delay cells in front of the input registers after the
+  post-CTS repair took the base from -25.8 to -11.7 ps (T11). The narrowed
+  top's worst register, `lk_valid_q`, got no delay cell, and why was not
+  traced.
+* Slew at three pins of the narrowed top, 366 ps against 320 (TN5), on long
+  nets between the spine and the west column that the router takes on the
+  lower layers. TN4 passed on the same RTL, and T10 had one such net.
+* Flat timing (`flat_timing`): setup passes in both modes on both
+  revisions, and hold fails only on the same top input paths.
+* Level skew (`level_clock_skew`): in the base, `u_part0` and `u_part1` lie
+  34.7 and 39.1 ps before the register mean at SS and the `cfg_clk` bridge
+  is 37.6 ps early (limit 30); in the narrowed top the copies and the
+  bridge pass and a `cfg_clk` port register is 38.6 ps late.
+* The tree step's report of port registers at placement
+  (`top_clock_report.tcl`) still counts only lookup, result and event
+  registers, and starts output paths at a clock pin, so it lists 79; the
+  step's own balance and the ECO use the complete list. It is a report
+  only.
+* `make handoff` was not run again on T11 and TN5, so the hand-off views
+  in `build/handoff` and the scan chain lengths in the integration notes
+  come from T9 and TN3, before the 68 offer registers were added.
 * `make signoff` has not been run as one command from a clean checkout. Its
   steps were run one by one.
+
+### Surviving mutants
+
+Sign-off's mutation check passes at the top (28 of 30 caught, 20 of 20 in
+control logic) with two survivors, and both are equivalent at the ports.
+Each was simulated in a scratch copy through all ten bench runs, with every
+top output dumped per cycle and compared with the unchanged RTL.
+
+* Survivor 19 inverts the write clock of `u_counters.u_packets_low`. Its
+  write enable, address and data come from rising-edge registers, so the
+  mutant writes the same word half a period early. That shows only in a
+  read of the address being written at the same edge, and there the
+  counter's forwarding (`match_s20`) already discards the file's word.
+* Survivor 22 holds the read enable of `u_part2.u_leaf` at 1. The read
+  data are taken into `data_c[8]` only under `leaf_read_c7`, the same
+  condition a cycle later, and the syndrome's findings are masked by
+  `leaf_active`, so no register after cycle 8 changes.
 
 ## Release 1.0
 
 Release 1.0 has not been made. The release bars of `signoff run --release`
-allow nothing open, and not every remaining miss has met three different,
-well-founded attempts: the narrowed top's port skew and clock slew and the
-view agreement have had one or two, so `--release` was not run. Until then
-the hand-off views of runs T8 and TN2 stand as unreleased.
+allow nothing open, and the narrowed top's input hold and slew have had
+only two or three attempts of the same kind, so `--release` was not run.
 
 ## Tools
 
