@@ -331,18 +331,19 @@ both revisions.
    * - 0 to 11, per partition copy
      - ``clk``
      - 1,027, 1,027 and 1,028
-     - P1, placed
+     - T11 and TN5, routed
    * - 12, 13, 14
      - ``clk``
-     - 628 each
-     - T2, placed
+     - 652 each
+     - T11 and TN5, routed
    * - 15
      - ``cfg_clk``
      - 593
-     - T2, placed
+     - T11 and TN5, routed
 
-The records of the routed runs (P5, PN1, T6) do not give chain lengths, and
-the narrowed revision's have not been recorded.
+The lengths are those that ``make scan-shift-top`` shifted through on the
+routed tops of both revisions. The top's ``clk`` chains grew from 628 flops
+(T2) with the event offer registers.
 
 In ``shift``, ``scan_en`` and ``test_mode`` are both held high and both
 clocks run at 10 ns from the tester. ``test_mode`` opens every clock gate and

@@ -200,8 +200,8 @@ driven through the reset gate), and the reason was not traced. The
 partitions were judged again on the new RTL: ``SIGNOFF PASS rme_part``
 and ``SIGNOFF PASS rme_part_narrow``, 28 checks each.
 
-Not run on T11 and TN5: ``make handoff`` (its views still come from T9 and
-TN3), ``make signoff`` as one command, and ``--release``.
+``make handoff`` wrote every view of both revisions from T11 and TN5. Not
+run: ``make signoff`` as one command, and ``--release``.
 
 The narrowed top of TN5:
 

@@ -59,7 +59,8 @@ self-checking benches (`tb/`), constraints by level and mode
 (`constraints/`), both levels' flows with our own floorplan, power grid,
 scan, clock and repair hooks (`flow/`), both partitions' sign-off, the pin
 comparison between revisions and the hand-off views of both revisions
-(`make handoff`, into `build/handoff/base` and `build/handoff/narrow`). At
+(`make handoff` on T11 and TN5, into `build/handoff/base` and
+`build/handoff/narrow`). At
 both tops (T11, TN5), setup at every corner, routing, LVS, DRC, static drop,
 capacitance, port skew and clock slew pass sign-off, and so does the base's
 slew. `make view-agreement` and `make ir-sum` pass on both revisions.
@@ -90,9 +91,6 @@ Open, all in `signoff/pending`:
   registers, and starts output paths at a clock pin, so it lists 79; the
   step's own balance and the ECO use the complete list. It is a report
   only.
-* `make handoff` was not run again on T11 and TN5, so the hand-off views
-  in `build/handoff` and the scan chain lengths in the integration notes
-  come from T9 and TN3, before the 68 offer registers were added.
 * `make signoff` has not been run as one command from a clean checkout. Its
   steps were run one by one.
 
