@@ -53,7 +53,7 @@ TOP_FLOW = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 	DONT_USE_CELLS='$(DONT_USE)' \
 	PART_VIEWS=$(TOP_PART_VIEWS) \
 	TOP_EQUALIZE=$(TOP_EQUALIZE) \
-	TOP_INPUT_HOLD_CELL=HB1xp67_ASAP7_75t_R TOP_INPUT_HOLD_SETUP_GUARD=45 \
+	TOP_INPUT_HOLD_CELL=HB1xp67_ASAP7_75t_R TOP_INPUT_HOLD_SETUP_GUARD=45 TOP_INPUT_HOLD_SETUP_FLOOR=10 \
 	TOP_PART_GDS=$(abspath $(TOP_PART_GDS)) $(TOP_REVISION)
 
 .PHONY: top-views top-bumps top-synth top-floorplan top-place top-check top-check-fault \
@@ -107,7 +107,7 @@ TOP_CTS_HOOKS = flow/scripts/top_pre_cts.tcl flow/scripts/top_post_cts.tcl \
 	flow/scripts/top_clock_balance.tcl flow/scripts/top_clock_ports.tcl \
 	flow/scripts/top_clock_procs.tcl flow/scripts/top_clock_report.tcl \
 	flow/scripts/top_clock_split.tcl flow/scripts/top_clock_equalize.tcl \
-	flow/scripts/top_input_hold.tcl flow/rme_top/config.mk \
+	flow/scripts/top_input_hold.tcl flow/scripts/top_hold_cells.tcl flow/rme_top/config.mk \
 	constraints/rme_top/flow.sdc constraints/rme_top/common.sdc
 
 .PHONY: top-cts top-route top-eco top-final top-stage-report top-image top-eco-names
@@ -119,7 +119,8 @@ $(TOP_RESULTS)/4_cts.odb: $(TOP_RESULTS)/3_place.odb $(TOP_CTS_HOOKS) \
 # Routing, then the post-route ECO
 # The router's database is 5_3_fillcell.odb. Its copy 5_route.odb goes, since
 # the ECO writes the finish stage's input under that name.
-$(TOP_RESULTS)/5_3_fillcell.odb: $(TOP_RESULTS)/4_cts.odb flow/scripts/top_align_partitions.tcl
+$(TOP_RESULTS)/5_3_fillcell.odb: $(TOP_RESULTS)/4_cts.odb flow/scripts/top_align_partitions.tcl \
+		flow/scripts/top_grt_hold.tcl
 	$(TOP_LATE_FLOW) NUM_CORES=$(TOP_ROUTE_CORES) do-route
 	rm -f $(TOP_RESULTS)/5_route.odb
 

@@ -269,7 +269,27 @@ set sram_x [expr {[tcl::mathop::+ {*}$sram_xs] / [llength $sram_xs]}]
 set sram_y [expr {[tcl::mathop::+ {*}$sram_ys] / [llength $sram_ys]}]
 set sram_trunk [add_clock_buffer clk_sram_trunk BUFx16f_ASAP7_75t_L $clock_net \
   [expr {$pin_x - 1.0}] [expr {$core_y1 - 1.5}]]
-set sram_root [add_clock_buffer clk_sram_root BUFx16f_ASAP7_75t_L [[$sram_trunk findITerm Y] getNet] \
+# The driver's net runs west along the spine and down the column. Left
+# whole, it reached the first delay stage at 331 ps of slew at SS once
+# routed (clk_sram_delay_0/A in run TN5, limit 320), so a net longer than
+# TOP_MAX_WIRE_LENGTH gets a repeater halfway along it, in the spine where
+# the halfway point falls west of the pin, else above the column.
+set sram_feed [[$sram_trunk findITerm Y] getNet]
+set trunk_dx [expr {abs($pin_x - 1.0 - $sram_x)}]
+set trunk_dy [expr {abs($core_y1 - 1.5 - $sram_y)}]
+if {$trunk_dx + $trunk_dy > $::env(TOP_MAX_WIRE_LENGTH)} {
+  set half [expr {($trunk_dx + $trunk_dy) / 2.0}]
+  if {$half <= $trunk_dx} {
+    set repeater_x [expr {$pin_x - 1.0 + ($sram_x < $pin_x ? -$half : $half)}]
+  } else {
+    set repeater_x $sram_x
+  }
+  set repeater [add_clock_buffer clk_sram_repeater BUFx16f_ASAP7_75t_L $sram_feed \
+    $repeater_x [expr {$core_y1 - 1.5}]]
+  set sram_feed [[$repeater findITerm Y] getNet]
+  puts [format "SRAM trunk: %.1f um long, repeater at %.1f um" [expr {$trunk_dx + $trunk_dy}] $repeater_x]
+}
+set sram_root [add_clock_buffer clk_sram_root BUFx16f_ASAP7_75t_L $sram_feed \
   $sram_x $sram_y]
 set sram_last {}
 dict for {inst_name iterms} $sram_pins {
@@ -293,7 +313,7 @@ proc sram_lateness {last_buffers target} {
   return $late
 }
 set stages 0
-set chain [[$sram_trunk findITerm Y] getNet]
+set chain $sram_feed
 while {[tcl::mathfunc::min {*}[sram_lateness $sram_last $sram_target]] < -15.0 && $stages < 12} {
   set stage [add_clock_buffer clk_sram_delay_$stages BUFx4_ASAP7_75t_L $chain \
     $sram_x [expr {$sram_y + 0.27 * ($stages + 1)}]]

@@ -34,9 +34,13 @@ foreach path [find_timing_paths -from [get_ports lk_*] -path_delay max -group_pa
   lappend port_registers {*}[get_pins -of_objects $inst -filter "is_clock==1"]
 }
 foreach path [find_timing_paths -to [get_ports {res_* ev_*}] -path_delay max -group_path_count 10000 -endpoint_path_count 1] {
+  # Such a path starts at the register's QN, so the clock pin is taken
+  # from the register's cell, as in the tree step's port list.
   set start [get_property $path startpoint]
-  if {[get_property $start is_clock]} {
-    lappend port_registers $start
+  if {[get_ports -quiet [get_full_name $start]] ne ""} continue
+  set inst [get_cells -of_objects $start]
+  if {[regexp {^(DFF|SDF)} [get_property $inst ref_name]]} {
+    lappend port_registers {*}[get_pins -of_objects $inst -filter "is_clock==1"]
   }
 }
 set port_registers [lsort -unique $port_registers]

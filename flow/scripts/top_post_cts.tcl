@@ -25,6 +25,16 @@ repair_timing_helper
 source flow/scripts/top_input_hold.tcl
 set_dont_use $::env(DONT_USE_CELLS)
 source flow/scripts/top_clock_ports.tcl
+# Long signal nets
+# Nets between the spine and the west column run about 200 um. The repair at
+# global route judged them within the slew limit, but the router took some
+# on the lower layers: 366 ps at place4694/A and 341 ps at wire6348/A at SS
+# in run TN5 (limit 320), 362 ps at wire5304/A in run T10. Each net longer
+# than TOP_MAX_WIRE_LENGTH gets repeaters here, whichever layer it ends on,
+# and the repeaters go to rows off the partitions.
+repair_design -max_wire_length $::env(TOP_MAX_WIRE_LENGTH) \
+  -slew_margin $::env(SLEW_MARGIN) -cap_margin $::env(CAP_MARGIN)
+puts "Moved [move_off_partitions] cells off the partitions"
 # Hold delay cells keep a site free on each side. In run T7 the repair put
 # 94 of them, with 147 BUFx2, into a 14 um square at the column's north end
 # (69% dense), where detailed routing left two shorts and two spacing
