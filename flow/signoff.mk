@@ -7,6 +7,7 @@ PART_FINAL = $(PART_HOME)/results/asap7/rme_part/base
 TOP_FINAL = $(TOP_HOME)/results/asap7/rme_top/base
 
 .PHONY: signoff signoff-part signoff-part-narrow signoff-top signoff-top-narrow own-checks own-checks-narrow \
+	top-place-base compare-pins-both \
 	handoff handoff-part handoff-top \
 	vt-check vt-check-fault
 
@@ -18,13 +19,18 @@ define record
 	tail -4 $(STATUS)/$(1).log
 endef
 
-signoff: signoff-part signoff-top signoff-part-narrow signoff-top-narrow own-checks own-checks-narrow handoff
+signoff: signoff-part signoff-top signoff-part-narrow signoff-top-narrow compare-pins-both \
+		own-checks own-checks-narrow handoff
 	@failed=0; for step in $(STATUS)/*; do \
 		case $$step in *.log) continue;; esac; \
 		echo "$$(basename $$step): exit $$(cat $$step)"; \
 		test "$$(cat $$step)" = 0 || failed=1; \
 	done; test $$failed = 0
 
+# With make -j3 the two partitions build side by side, then the two tops.
+# Every step that runs the flow in a folder waits for the step before it in
+# that folder, and the narrowed top waits only for the base's placement,
+# whose pins it keeps.
 signoff-part: part-abstract
 	$(call record,signoff_rme_part,signoff run signoff/rme_part.toml -j $(SIGNOFF_CORES))
 
@@ -33,13 +39,21 @@ signoff-part-narrow:
 	$(call record,build_rme_part_narrow,$(MAKE) --no-print-directory part-abstract REVISION=narrow)
 	$(call record,signoff_rme_part_narrow,signoff run signoff/rme_part_narrow.toml --out build/signoff/rme_part_narrow -j $(SIGNOFF_CORES))
 
-signoff-top: top-final
+# The base top's placement, once the partition's views are written
+top-place-base: signoff-part
+	$(MAKE) --no-print-directory top-place
+
+signoff-top: top-place-base
+	$(call record,build_rme_top,$(MAKE) --no-print-directory top-final)
 	$(call record,signoff_rme_top,signoff run signoff/rme_top.toml -j $(SIGNOFF_CORES))
 
-# The narrowed top, on the narrowed partition, and its pins against the base's
-signoff-top-narrow: signoff-part-narrow signoff-top
+# The narrowed top, on the narrowed partition, with the base's pins
+signoff-top-narrow: signoff-part-narrow top-place-base
 	$(call record,build_rme_top_narrow,$(MAKE) --no-print-directory top-final REVISION=narrow)
 	$(call record,signoff_rme_top_narrow,signoff run signoff/rme_top_narrow.toml --out build/signoff/rme_top_narrow -j $(SIGNOFF_CORES))
+
+# The narrowed top's pins against the base's
+compare-pins-both: signoff-top signoff-top-narrow
 	$(call record,compare_pins,$(MAKE) --no-print-directory compare-pins)
 	$(call record,compare_pins_fault,$(MAKE) --no-print-directory compare-pins-fault)
 
@@ -105,7 +119,8 @@ HANDOFF_REVISION = base
 endif
 HANDOFF = build/handoff/$(HANDOFF_REVISION)
 
-handoff:
+# The views are taken once every check has read the layouts.
+handoff: own-checks own-checks-narrow
 	$(MAKE) --no-print-directory handoff-part handoff-top
 	$(MAKE) --no-print-directory handoff-part handoff-top REVISION=narrow
 
