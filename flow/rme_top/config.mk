@@ -130,7 +130,8 @@ export TOP_PARTITION_CLOCK_LEAD = 5
 export TOP_LEAF_SPAN = 30
 # Signal and SRAM trunk nets longer than this many um get repeaters after
 # the tree step (flow/scripts/top_post_cts.tcl, top_clock_balance.tcl).
-export TOP_MAX_WIRE_LENGTH = 160
+# Below 173 um the resizer warns that repeaters add delay (RSZ-0065).
+export TOP_MAX_WIRE_LENGTH = 175
 export CTS_ARGS = -sink_clustering_enable \
 	-buf_list {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L} \
 	-sink_clustering_size 16 -sink_clustering_max_diameter 25 -distance_between_buffers 50
@@ -152,6 +153,7 @@ export PRE_GLOBAL_ROUTE_TCL = flow/scripts/top_align_partitions.tcl
 # Hold paths still short after the stage's repair get delay cells on the
 # global route's parasitics (flow/scripts/top_grt_hold.tcl).
 export POST_GLOBAL_ROUTE_TCL = flow/scripts/top_grt_hold.tcl
+export TOP_GRT_HOLD_SETUP_GUARD = 20
 # With the encoder over P0 the placed top overflowed by 13 at global route
 # (run T4). Any overflow left after 30 rounds is reported and passed on to
 # detailed routing, which shows what is left.

@@ -9,16 +9,20 @@
 # cells again: input paths at the flow's input margin, then every path into
 # a register or an SRAM, since the stage's repair keeps setup 40 ps above
 # its margin and leaves some of those. A pin is chosen where its setup
-# slack is above the guard, and its cell stays where the pin keeps the floor
-# (flow/scripts/top_hold_cells.tcl). The new cells are placed, legalized and
+# slack is above TOP_GRT_HOLD_SETUP_GUARD, and its cell stays where the pin
+# keeps the floor (flow/scripts/top_hold_cells.tcl). The tree step's guard
+# of 45 ps let the base's input paths of run T12 take one cell each and then
+# refused 78 of them, whose pins still had setup between the floor and the
+# guard, so here the guard only sorts out pins that could not keep the
+# floor with any cell. The new cells are placed, legalized and
 # routed globally here, ahead of the detailed router.
 source flow/scripts/top_hold_cells.tcl
 unset_dont_use [get_lib_cells $::env(HOLD_DELAY_CELLS)]
 global_route -start_incremental
 set grt_input_count [hold_delay_cells [list -from [hold_input_ports]] $::env(TOP_INPUT_HOLD_CELL) \
-  $::env(TOP_INPUT_HOLD_SETUP_GUARD) $::env(TOP_INPUT_HOLD_SETUP_FLOOR) 0 6 grt_input_hold -global_routing]
+  $::env(TOP_GRT_HOLD_SETUP_GUARD) $::env(TOP_INPUT_HOLD_SETUP_FLOOR) 0 6 grt_input_hold -global_routing]
 set grt_hold_count [hold_delay_cells {} $::env(TOP_INPUT_HOLD_CELL) \
-  $::env(TOP_INPUT_HOLD_SETUP_GUARD) $::env(TOP_INPUT_HOLD_SETUP_FLOOR) 0 4 grt_hold -global_routing]
+  $::env(TOP_GRT_HOLD_SETUP_GUARD) $::env(TOP_INPUT_HOLD_SETUP_FLOOR) 0 4 grt_hold -global_routing]
 detailed_placement
 global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_post_hold_cells.rpt
 set_dont_use $::env(DONT_USE_CELLS)

@@ -32,6 +32,9 @@ source flow/scripts/top_clock_ports.tcl
 # in run TN5 (limit 320), 362 ps at wire5304/A in run T10. Each net longer
 # than TOP_MAX_WIRE_LENGTH gets repeaters here, whichever layer it ends on,
 # and the repeaters go to rows off the partitions.
+# The port balance destroys idle clock buffers behind the estimator's back,
+# so the wires are estimated again first (else EST-0104).
+estimate_parasitics -placement
 repair_design -max_wire_length $::env(TOP_MAX_WIRE_LENGTH) \
   -slew_margin $::env(SLEW_MARGIN) -cap_margin $::env(CAP_MARGIN)
 puts "Moved [move_off_partitions] cells off the partitions"
