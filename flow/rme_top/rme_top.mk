@@ -134,7 +134,7 @@ $(TOP_RESULTS)/5_3_fillcell.odb: $(TOP_RESULTS)/4_cts.odb flow/scripts/top_align
 # swapped back towards it.
 TOP_ECO_CORES ?= $(TOP_ROUTE_CORES)
 TOP_ECO_STEP = $(TOP_LATE_FLOW) run NUM_CORES=$(TOP_ECO_CORES) CORNERS="slow fast" \
-	TOP_ECO_HOLD_SETUP_GUARD=30 TOP_ECO_PORT_SHARE=0.042 TOP_INPUT_HOLD_MARGIN=0
+	TOP_ECO_HOLD_SETUP_GUARD=30 TOP_ECO_PORT_SHARE=0.042 TOP_ECO_LEVEL_SKEW=15 TOP_INPUT_HOLD_MARGIN=0
 TOP_ECO_SCRIPTS = flow/scripts/top_eco.tcl flow/scripts/top_eco_procs.tcl flow/scripts/top_clock_procs.tcl
 
 $(TOP_RESULTS)/5_4_eco_before.spef: $(TOP_RESULTS)/5_3_fillcell.odb flow/scripts/top_eco_extract.tcl

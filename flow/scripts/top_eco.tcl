@@ -18,7 +18,10 @@
 #   that raises setup slack without a hold miss at the leaf's registers;
 # * the leaf of a port register that lies more than TOP_ECO_PORT_SHARE of
 #   its clock's period from the mean clock arrival takes the flavour that
-#   moves it back.
+#   moves it back;
+# * the clock stages of a partition copy or of the cfg_clk bridge that lies
+#   more than TOP_ECO_LEVEL_SKEW ps from the clk mean at SS or FF take the
+#   flavour that moves it back.
 #
 # Sizing and buffering need a new route. The detailed router does not keep
 # the wires already there (with only the touched nets' wires removed, its
@@ -26,6 +29,11 @@
 # net from the guides undid the repair: -64.1 to -134.2 ps in run T8E, and
 # -99.3 to -108.9 ps in run T9E, whose layout then failed sign-off's
 # routing, DRC and LVS checks. So this stage changes flavours alone.
+foreach name {TOP_ECO_HOLD_MARGIN TOP_ECO_SETUP_MARGIN TOP_ECO_HOLD_SETUP_GUARD TOP_ECO_PORT_SHARE TOP_ECO_LEVEL_SKEW} {
+  if {![info exists ::env($name)]} {
+    error "the ECO needs $name (flow/rme_top/rme_top.mk, config.mk)"
+  }
+}
 source $::env(SCRIPTS_DIR)/util.tcl
 source $::env(SCRIPTS_DIR)/read_liberty.tcl
 source flow/scripts/top_clock_procs.tcl
@@ -57,6 +65,7 @@ set setup_swaps [setup_by_flavour $::env(TOP_ECO_HOLD_MARGIN) $::env(TOP_ECO_SET
 set hold_swaps [hold_by_flavour $::env(TOP_ECO_HOLD_MARGIN) $::env(TOP_ECO_HOLD_SETUP_GUARD) 4]
 set leaf_swaps [setup_by_clock_flavour $::env(TOP_ECO_HOLD_MARGIN) 8]
 set port_swaps [port_skew_by_flavour $::env(TOP_ECO_PORT_SHARE) $::env(TOP_ECO_HOLD_MARGIN) 12]
+set level_swaps [level_skew_by_flavour $::env(TOP_ECO_LEVEL_SKEW) $::env(TOP_ECO_HOLD_MARGIN)]
 
 foreach inst [$block getInsts] {
   if {![dict exists $places [$inst getName]]} {
@@ -78,7 +87,7 @@ if {[bterm_boxes] ne $bterms_before} {
 if {[macro_places] ne $macros_before} {
   utl::error FLW 938 "ECO moved a macro or partition"
 }
-report_state "after $setup_swaps setup, $hold_swaps hold, $leaf_swaps leaf and $port_swaps port leaf flavour swaps"
+report_state "after $setup_swaps setup, $hold_swaps hold, $leaf_swaps leaf, $port_swaps port leaf and $level_swaps level flavour swaps"
 
 write_db $::env(RESULTS_DIR)/5_route.odb
 puts "ECO: wrote 5_route.odb for the finish stage"

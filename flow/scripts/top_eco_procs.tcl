@@ -521,3 +521,147 @@ proc port_skew_by_flavour {share hold_margin rounds} {
   puts "ECO port: $swaps flavour swaps on port register leaves"
   return $swaps
 }
+
+# Partition copies and the cfg_clk bridge by flavour
+# The tree step sizes each copy's last buffer to the register mean at
+# placement, and the port register balance after it moves that mean: at the
+# end of run T12's tree step the base's copies already lay 14 to 17 ps
+# before the mean at SS, and in run T11 they came out 35 to 39 ps early once
+# routed (make level-skew, limit 30 ps). The cfg_clk bridge registers came
+# out 38 to 46 ps early there too. Here, on the routed wires, each copy's
+# flops are taken as its clock pin's arrival plus the middle of its view's
+# clock tree path, as the tree step takes them, and the buffers that feed
+# one copy alone (its last buffer and the delay stages in front of it), then
+# the branch buffer that feeds its pair, take one flavour step at a time
+# towards the mean. For the bridge it is the delay stages after the cfg_clk
+# pin. A swap stands only where the worst offset at SS and FF shrinks, the
+# design's setup slack gets no worse than it was or than zero, its worst
+# hold slack stays above hold_margin or gets no worse, and its total hold
+# miss grows by no more than 0.5 ps.
+proc partition_offsets_at {corner} {
+  lassign [partition_insertion $corner] shortest longest insertion
+  set mean [mean_clock_arrival clk $corner]
+  set offsets {}
+  foreach inst [get_cells -filter "ref_name == rme_part" *] {
+    set pin [get_pins -of_objects $inst -filter "is_clock==1"]
+    dict set offsets [get_full_name $inst] [expr {[clock_arrival_at $pin clk $corner] + $insertion - $mean}]
+  }
+  return $offsets
+}
+
+proc bridge_pins {} {
+  set pins {}
+  foreach {from to} {cfg_clk clk clk cfg_clk} {
+    foreach path [find_timing_paths -from [get_clocks $from] -to [get_clocks $to] -group_path_count 100000 \
+        -endpoint_path_count 10 -unique_paths_to_endpoint] {
+      foreach pin [list [get_property $path startpoint] [get_property $path endpoint]] {
+        if {[get_ports -quiet [get_full_name $pin]] ne ""} continue
+        set cell [get_cells -of_objects $pin]
+        if {[is_register $cell]} {
+          foreach clock_pin [get_pins -of_objects $cell -filter "is_clock==1"] {
+            dict set pins [get_full_name $clock_pin] $clock_pin
+          }
+        }
+      }
+    }
+  }
+  return [dict values $pins]
+}
+
+proc bridge_offset_at {pins corner} {
+  set sums {clk 0.0 cfg_clk 0.0}
+  set counts {clk 0 cfg_clk 0}
+  foreach pin $pins {
+    foreach clock {clk cfg_clk} {
+      set arrival [clock_arrival_at $pin $clock $corner]
+      if {$arrival ne ""} {
+        dict set sums $clock [expr {[dict get $sums $clock] + $arrival}]
+        dict incr counts $clock
+      }
+    }
+  }
+  if {![dict get $counts clk] || ![dict get $counts cfg_clk]} {
+    utl::error FLW 942 "No bridge registers between clk and cfg_clk"
+  }
+  return [expr {[dict get $sums cfg_clk] / [dict get $counts cfg_clk] \
+    - [dict get $sums clk] / [dict get $counts clk]}]
+}
+
+# The offset of the larger magnitude at SS and FF, in ps; what is a copy's
+# instance name or "bridge".
+proc level_offset {what} {
+  set worst 0.0
+  foreach corner {slow fast} {
+    if {$what eq "bridge"} {
+      set offset [bridge_offset_at $::bridge_clock_pins $corner]
+    } else {
+      set offset [dict get [partition_offsets_at $corner] $what]
+    }
+    if {abs($offset) > abs($worst)} {
+      set worst $offset
+    }
+  }
+  return $worst
+}
+
+proc level_skew_by_flavour {limit hold_margin} {
+  set block [ord::get_db_block]
+  set ::bridge_clock_pins [bridge_pins]
+  set swaps 0
+  set groups {}
+  foreach inst [get_cells -filter "ref_name == rme_part" *] {
+    set name [get_full_name $inst]
+    regexp {(\d+)$} $name -> index
+    set stages {}
+    foreach stage [list clk_partition_$index clk_partition_${index}_delay clk_partition_${index}_delay_more \
+        [expr {$index < 2 ? "clk_partition_west" : "clk_partition_east"}]] {
+      if {[$block findInst $stage] ne "NULL"} {
+        lappend stages [get_cells $stage]
+      }
+    }
+    lappend groups $name $stages
+  }
+  set stages {}
+  for {set index 0} {[$block findInst cfg_clk_delay_$index] ne "NULL"} {incr index} {
+    lappend stages [get_cells cfg_clk_delay_$index]
+  }
+  lappend groups bridge $stages
+  foreach {what stages} $groups {
+    foreach stage $stages {
+      set before [level_offset $what]
+      if {abs($before) <= $limit} break
+      set step [expr {$before < 0 ? 1 : -1}]
+      # A branch buffer feeds two copies: it moves only if its twin is off
+      # the same way.
+      if {[regexp {clk_partition_(west|east)} [get_full_name $stage] -> side]} {
+        set twin [expr {$what eq "u_part0" ? "u_part1" : $what eq "u_part1" ? "u_part0" :
+          $what eq "u_part2" ? "u_part3" : "u_part2"}]
+        if {[level_offset $twin] * $before <= 0} continue
+      }
+      set wns [worst_slack max]
+      set hold_wns [worst_slack min]
+      set hold_tns [total_slack min]
+      set old [swap_flavour $stage $step]
+      if {$old eq ""} continue
+      set after [level_offset $what]
+      set new_wns [worst_slack max]
+      set new_hold_wns [worst_slack min]
+      set new_hold_tns [total_slack min]
+      if {abs($after) >= abs($before) || $new_wns < min($wns, 0.0) ||
+          $new_hold_wns < min($hold_wns, $hold_margin) || $new_hold_tns < $hold_tns - 0.5} {
+        puts [format "ECO level: %s to %s not kept: %s %+.1f to %+.1f ps, WNS %.1f to %.1f ps, hold WNS %.1f to %.1f ps, TNS %.1f to %.1f ps" \
+          [get_full_name $stage] [get_property $stage ref_name] $what $before $after $wns $new_wns \
+          $hold_wns $new_hold_wns $hold_tns $new_hold_tns]
+        restore_master $stage $old
+        continue
+      }
+      puts [format "ECO level: %s %s to %s, %s %+.1f to %+.1f ps, WNS %.1f to %.1f ps, hold WNS %.1f to %.1f ps" \
+        [get_full_name $stage] $old [get_property $stage ref_name] $what $before $after $wns $new_wns \
+        $hold_wns $new_hold_wns]
+      incr swaps
+    }
+    puts [format "ECO level: %s at %+.1f ps from the clk mean (worst of SS and FF)" $what [level_offset $what]]
+  }
+  puts "ECO level: $swaps flavour swaps on partition and bridge clock stages"
+  return $swaps
+}
