@@ -535,7 +535,9 @@ proc port_skew_by_flavour {share hold_margin rounds} {
 # the branch buffer that feeds its pair, take one flavour step at a time
 # towards the mean. For the bridge it is the delay stages after the cfg_clk
 # pin. A swap stands only where the worst offset at SS and FF shrinks, the
-# design's setup slack gets no worse than it was or than zero, its worst
+# design's setup slack stays above setup_margin or gets no worse (with zero
+# there, run T12's bridge swaps left +0.3 ps, which sign-off read as
+# -2.2 ps on an AXI input once it chose its reference again), its worst
 # hold slack stays above hold_margin or gets no worse, and its total hold
 # miss grows by no more than 0.5 ps.
 proc partition_offsets_at {corner} {
@@ -604,7 +606,7 @@ proc level_offset {what} {
   return $worst
 }
 
-proc level_skew_by_flavour {limit hold_margin} {
+proc level_skew_by_flavour {limit setup_margin hold_margin} {
   set block [ord::get_db_block]
   set ::bridge_clock_pins [bridge_pins]
   set swaps 0
@@ -647,7 +649,7 @@ proc level_skew_by_flavour {limit hold_margin} {
       set new_wns [worst_slack max]
       set new_hold_wns [worst_slack min]
       set new_hold_tns [total_slack min]
-      if {abs($after) >= abs($before) || $new_wns < min($wns, 0.0) ||
+      if {abs($after) >= abs($before) || $new_wns < min($wns, $setup_margin) ||
           $new_hold_wns < min($hold_wns, $hold_margin) || $new_hold_tns < $hold_tns - 0.5} {
         puts [format "ECO level: %s to %s not kept: %s %+.1f to %+.1f ps, WNS %.1f to %.1f ps, hold WNS %.1f to %.1f ps, TNS %.1f to %.1f ps" \
           [get_full_name $stage] [get_property $stage ref_name] $what $before $after $wns $new_wns \
