@@ -255,3 +255,25 @@ estimates.
      - 0
      - 2,211 / 2,149
      - `T10 to TN5 <t10-t11-tops.rst>`_
+   * - P5 / PN1 rebuilt
+     - ``rme_part``, ``rme_part_narrow``
+     - rebuilt from an empty build folder, unchanged flow, whole sign-off
+       run and ``--release``
+     - +13.2 / +21.5
+     - 0 / 0
+     - +12.7 / +6.0
+     - 0 router violations
+     - 0
+     - 2,432 / 2,429
+     - `T12, TN6 <t12-tn6-rebuild.rst>`_
+   * - T12 / TN6
+     - ``rme_top``, ``rme_top_narrow``
+     - rebuilt from an empty build folder, hold cells after global route,
+       long-net repeaters, level skew in the ECO, whole sign-off run
+     - -0.6 / +3.9
+     - -0.6 / 0
+     - -14.9 (FF) / +7.1 (FF)
+     - 0 router violations
+     - 0
+     - 2,267 / 2,146
+     - `T12, TN6 <t12-tn6-rebuild.rst>`_
