@@ -17,10 +17,13 @@ share the RTL, the ports, the constraints and the scripts, and the narrowed
 one is built with ``REVISION=narrow``. Where this page names no revision,
 what it says holds for both.
 
-The base partition is signed off (run P5), and so is the narrowed partition
-(run PN1). The base top (run T8) and the narrowed top (run TN2) are routed
-to GDS and judged whole, and both leave timing misses open, so neither is
-signed off. The README lists the misses.
+The base partition is signed off (run P5), and so are the narrowed
+partition (run PN1) and the narrowed top (run TN6): the narrowed revision is
+signed off at both levels. The base top (run T12) is routed to GDS and
+judged whole, and leaves input hold at FF and one AXI input's setup open,
+so the base revision is not signed off. The README lists the misses. All
+four were rebuilt from committed files into an empty build folder for
+these runs.
 
 Outline
 -------
@@ -302,11 +305,11 @@ The committed run records give only these insertion figures:
 The routed insertion delay of each clock pin at each corner is given by the
 hand-off Liberty of each revision, and the step that writes each view also
 reports both clocks' latency at its corner. Routed and extracted, the base
-top of run T8 (``make level-skew``) clocks its ``clk`` registers at a mean
-of 373 ps at SS and 236 ps at FF, its ``cfg_clk`` registers at 358 and
-205 ps, and its SRAMs 57 and 23 ps ahead of the ``clk`` mean. The narrowed top of
-run TN2 clocks them at 411 and 261 ps, 372 and 215 ps, and 97 and 50 ps
-ahead.
+top of run T12 clocks its ``clk`` registers at a mean of 422.0 ps at SS and
+270.1 ps at FF and its ``cfg_clk`` registers at 380.2 and 218.5 ps (sign-off's
+clock arrival figures), and its SRAMs 55.9 and 31.5 ps ahead of the ``clk``
+mean (``make level-skew``). The narrowed top of run TN6 clocks them at 369.4
+and 231.3 ps, 388.5 and 220.1 ps, and 42.6 and 20.1 ps ahead.
 The narrowed partition's record (PN1) does not state its insertion delay.
 
 Scan
@@ -407,30 +410,30 @@ each partition copy with the partition run's own measured power.
      - 1.0%
      - PN1
    * - ``rme_top``, base
-     - 1.48%
+     - 1.49%
      - 1.96%
      - 2.0%
-     - T8
+     - T12
    * - both levels, base
-     - 2.09%
+     - 2.10%
      - 2.46%
      - 3.0%
-     - IR sum on T8 and P5
+     - IR sum on T12 and P5
    * - ``rme_top``, narrowed
      - 1.49%
      - 1.97%
      - 2.0%
-     - TN2
+     - TN6
    * - both levels, narrowed
      - 2.01%
      - 2.47%
      - 3.0%
-     - IR sum on TN2 and PN1
+     - IR sum on TN6 and PN1
 
 At the requirements' macro powers, ``make ir-estimate`` puts the top's drop
-at 0.67% VDD and 0.77% VSS in the base (run T8) and 0.81% VDD and 0.82% VSS in the
-narrowed top (run TN2); its calibration at sign-off's powers reads within 7%
-of sign-off. These are estimates, beside the signed-off figures above.
+at 0.69% VDD and 0.80% VSS in the base (run T12) and 0.67% VDD and 0.84% VSS in the
+narrowed top (run TN6); its calibration at sign-off's powers reads within 7%
+of sign-off (1.39% and 2.00% against 1.49% and 1.96% in T12). These are estimates, beside the signed-off figures above.
 
 Every figure in this table rests on the SRAM powers below and is an
 estimate. The top's worst drop lies at the counter files in the column's
@@ -473,7 +476,11 @@ than flat timing at P0 and P1 of run T8, whose BUFx2 last buffers drive the
 pin more slowly; with the tabled views, ``make view-agreement`` on T8's
 sign-off outputs read 4.67 ps for hold and 3.77 ps for setup at SS, and
 2.91 ps and 2.62 ps at FF (limit 8 ps). Flat timing of T8 passes every
-partition and boundary path and fails only on the top's own paths. Each revision uses its
+partition and boundary path and fails only on the top's own paths. On the
+rebuilt runs, ``make view-agreement`` reads the views optimistic by at most
+4.99 ps for hold and 3.77 ps for setup at SS on T12, and 5.09 ps and 3.69 ps
+on TN6; flat timing passes every partition and boundary path on both, and
+passes whole on TN6. Each revision uses its
 own partition's views, base from P5 and narrowed from PN1, and they are not
 interchangeable.
 

@@ -164,6 +164,37 @@ The ECO moved the base's partition copies to within 13.4 ps of the
 register mean in its reading (from up to 23.4 ps early); the ``cfg_clk``
 bridge stays 49.4 ps early there, since every bridge swap cost setup.
 
+Own scripts on T12 and TN6
+--------------------------
+
+Run with the steps of ``make signoff``'s own checks on the sign-off
+outputs of T12 and TN6 (with P5 and PN1), each beside its ``-fault`` twin,
+which failed on its damaged input every time:
+
+* ``make flat-timing``: the narrowed revision passes in both modes at SS
+  and FF (func setup +3.9 ps at SS, hold +7.0 ps at FF). The base fails on
+  the top's own paths only: func hold -26.3 ps at FF (77 endpoints), shift
+  hold -25.0 ps at FF, func setup -0.6 ps at SS; partition and boundary
+  paths pass. Flat timing reads the base's input hold 11 ps worse than
+  sign-off, since its mean takes in the partitions' flops, which lie 8 to
+  19 ps before the top's at FF.
+* ``make level-skew``: every copy passes at both tops (base +24.0 ps at
+  most at SS and -19.2 ps at FF; T11 had -34.7 and -39.1 ps). The base's
+  ``cfg_clk`` bridge fails (-34.4 ps at SS, -46.3 ps at FF), and so does
+  one ``cfg_clk`` port register at SS at each top (+32.9 ps base, +37.4 ps
+  narrowed, limit 30); the narrowed bridge passes.
+* ``make view-agreement``: passes (SS hold 4.99 and 5.09 ps, limit 8 ps).
+* ``make ir-sum``: passes (base 2.10% and 2.46%, narrowed 2.01% and 2.47%).
+* ``make ir-estimate``: top 0.69% and 0.80% (base), 0.67% and 0.84%
+  (narrowed) at the requirements' macro powers, estimates.
+* ``make vt-check``: SLVT 8.9% at the base top and 10.0% at the narrowed
+  top, 11.7% and 11.6% at the partitions.
+* ``make scan-shift``, ``make scan-shift-top`` (16 chains, 593 to 652
+  flops), ``make scan-paths``, ``make part-check``, ``make top-check``,
+  ``make compare-pins`` (269 pins in place, 33 in order) and
+  ``make four-state``: pass.
+* ``make handoff-part handoff-top`` for both revisions wrote every view.
+
 Why the input hold misses survive the flow's repairs
 ----------------------------------------------------
 

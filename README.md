@@ -36,17 +36,17 @@ with its figure and cause.
 | Lookup rate | at least 1.19 G/s | 1.1905 G/s (bench `test=workload`) | same RTL |
 | Key to result | at most 20 cycles, constant | 17 (bench) | same RTL |
 | Port skew (sign-off, 5% of the period) | 41.7 ps `clk`, 83.3 ps `cfg_clk` | 32.9 ps, pass (T12) | 37.4 ps, pass (TN6) |
-| Flops of both levels within 30 ps at SS and FF | own script `make level-skew` | LEVEL_BASE | LEVEL_NARROW |
-| Partition views against flat timing | own script `make view-agreement`, 8 ps | VIEW_BASE | VIEW_NARROW |
-| Static IR drop | 1.0% partition, 2.0% top, 3% summed | partition 0.61%, 0.50%; top 1.49% VDD, 1.96% VSS; sum IRSUM_BASE (P5, T12) | partition 0.52%, 0.50%; top 1.49%, 1.97%; sum IRSUM_NARROW (PN1, TN6) |
-| Top drop at the requirements' macro powers | estimate | IREST_BASE (T12, `make ir-estimate`) | IREST_NARROW (TN6) |
+| Flops of both levels within 30 ps at SS and FF | own script `make level-skew` | copies pass (within 24.0 ps at SS, 19.2 ps at FF); `cfg_clk` bridge -34.4 ps at SS, -46.3 ps at FF; a `cfg_clk` port register +32.9 ps at SS (T12) | copies and bridge pass; a `cfg_clk` port register +37.4 ps at SS (TN6) |
+| Partition views against flat timing | own script `make view-agreement`, 8 ps | SS hold 4.99 ps, setup 3.77 ps, pass (T12) | SS hold 5.09 ps, setup 3.69 ps, pass (TN6) |
+| Static IR drop | 1.0% partition, 2.0% top, 3% summed | partition 0.61%, 0.50%; top 1.49% VDD, 1.96% VSS; sum 2.10%, 2.46% (P5, T12) | partition 0.52%, 0.50%; top 1.49%, 1.97%; sum 2.01%, 2.47% (PN1, TN6) |
+| Top drop at the requirements' macro powers | estimate | 0.69% VDD, 0.80% VSS (T12, `make ir-estimate`) | 0.67%, 0.84% (TN6) |
 | Slew (320 ps) | no miss | none, worst 290 ps (T12) | none, worst 308.8 ps (TN6) |
 | Clock slew at TT | at most 60 ps | partition 35.2 ps; top 38.4 ps (T12) | partition 39.2 ps; top 41.2 ps (TN6) |
 | DRC, LVS, routing | clean | clean (P5, T12) | clean (PN1, TN6) |
-| SLVT share | at most 35% | partition 11.7%, top SLVT_BASE (T12) | partition 11.6%, top SLVT_NARROW (TN6) |
+| SLVT share | at most 35% | partition 11.7%, top 8.9% (T12) | partition 11.6%, top 10.0% (TN6) |
 | Outline | about 2.5 to 1; at most 66,929 um2 | 409.05 x 163.62 um | 380.376 x 163.62 um |
 | Channels | at most 12 um | 10.15 um (column to P0), 10.37 um | 10.15 um, 10.04 um |
-| Pins | narrowed keeps west, north, south pins and east order | | PINS_RESULT |
+| Pins | narrowed keeps west, north, south pins and east order | | `make compare-pins` passes on T12 and TN6: 269 in place, 33 in order |
 | Power, `test=workload` | | partition 30.9 mW, top 174.1 mW with four partitions (T12) | 30.9 mW, 173.9 mW (TN6) |
 
 `RULES` stays at 240. The placed partition has about 13,400 cells and the
@@ -81,7 +81,15 @@ Open, all in `signoff/pending`:
 * Base top, setup -0.6 ps on `s_axi_awaddr[3]` (T12), an AXI input with
   six hold buffers on it. The flow read +18.1 ps there at global route and
   the post-route ECO +1.9 ps; the difference was not traced further.
-* OWN_OPEN
+* Flat timing (`flat_timing`): the narrowed revision passes in both modes
+  at SS and FF; the base fails on the same top paths, its input hold
+  reading -26.3 ps at FF, since the flat mean takes in the partitions'
+  flops, which lie up to 19.2 ps before the top's there.
+* Level skew (`level_clock_skew`): every partition copy passes at both
+  tops, after the ECO's flavour steps on their clock stages. Open: the
+  base's `cfg_clk` bridge, 34.4 ps early at SS and 46.3 ps at FF, and one
+  `cfg_clk` port register at each top at SS (+32.9 and +37.4 ps against 30;
+  sign-off's port skew limit of 41.7 ps passes).
 * `make signoff` has not been run as one command from a clean checkout; its
   steps were run side by side from an empty build folder (T12, TN6).
 
@@ -106,7 +114,7 @@ top output dumped per cycle and compared with the unchanged RTL.
 
 Release 1.0 has not been made. `signoff run --release` was run on both
 partitions (`SIGNOFF PASS rme_part`, `SIGNOFF PASS rme_part_narrow`, at
-commit d5070d4) and RELEASE_NARROW. The base top's input misses have a
+commit d5070d4) and on the narrowed top (`SIGNOFF PASS rme_top_narrow`, 30 passed). The base top's input misses have a
 cause that was found only after T12 and a fix that has not been tried, so
 they are not yet misses that met three well-founded attempts, and the base
 top's release bars were not run.
