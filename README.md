@@ -20,9 +20,11 @@ rme_part` (run P5), but the base top of run T12 misses hold on lookup
 inputs by 14.9 ps at FF (45 endpoints) and setup by 0.6 ps on one AXI
 input; routing, LVS, DRC, static drop, slew, port skew and clock slew pass
 there. Every level of both revisions was rebuilt from committed files into
-an empty build folder at commits 80267b8 to d5070d4
-(`runs/t12-tn6-rebuild.rst`), and the partitions came out with the same
-figures as P5 and PN1. The cause of the base's input misses is known (the
+an empty build folder (`runs/t12-tn6-rebuild.rst`): the partitions and
+the narrowed top with the flow of commit 0fcaabe, the base top finished
+again from its routed database at commit d5070d4. The partitions came out
+with the same figures as P5 and PN1, and the table's figures come from
+these runs. The cause of the base's input misses is known (the
 flow's input budgets count from a reference register frozen at the tree
 step) and its fix is not yet made. Every miss stands in `signoff/pending`
 with its figure and cause.
