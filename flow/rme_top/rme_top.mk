@@ -120,7 +120,8 @@ $(TOP_RESULTS)/4_cts.odb: $(TOP_RESULTS)/3_place.odb $(TOP_CTS_HOOKS) \
 # The router's database is 5_3_fillcell.odb. Its copy 5_route.odb goes, since
 # the ECO writes the finish stage's input under that name.
 $(TOP_RESULTS)/5_3_fillcell.odb: $(TOP_RESULTS)/4_cts.odb flow/scripts/top_align_partitions.tcl \
-		flow/scripts/top_grt_hold.tcl
+		flow/scripts/top_grt_hold.tcl flow/scripts/top_grt_bridge.tcl flow/scripts/top_hold_cells.tcl \
+		flow/scripts/top_clock_procs.tcl
 	$(TOP_LATE_FLOW) NUM_CORES=$(TOP_ROUTE_CORES) do-route
 	rm -f $(TOP_RESULTS)/5_route.odb
 
@@ -135,7 +136,8 @@ $(TOP_RESULTS)/5_3_fillcell.odb: $(TOP_RESULTS)/4_cts.odb flow/scripts/top_align
 TOP_ECO_CORES ?= $(TOP_ROUTE_CORES)
 TOP_ECO_STEP = $(TOP_LATE_FLOW) run NUM_CORES=$(TOP_ECO_CORES) CORNERS="slow fast" \
 	TOP_ECO_HOLD_SETUP_GUARD=30 TOP_ECO_PORT_SHARE=0.042 TOP_ECO_LEVEL_SKEW=15 TOP_INPUT_HOLD_MARGIN=0
-TOP_ECO_SCRIPTS = flow/scripts/top_eco.tcl flow/scripts/top_eco_procs.tcl flow/scripts/top_clock_procs.tcl
+TOP_ECO_SCRIPTS = flow/scripts/top_eco.tcl flow/scripts/top_eco_procs.tcl flow/scripts/top_clock_procs.tcl \
+	constraints/rme_top/flow.sdc constraints/rme_top/common.sdc
 
 $(TOP_RESULTS)/5_4_eco_before.spef: $(TOP_RESULTS)/5_3_fillcell.odb flow/scripts/top_eco_extract.tcl
 	$(TOP_ECO_STEP) RUN_SCRIPT=flow/scripts/top_eco_extract.tcl RUN_LOG_NAME_STEM=5_4_eco_extract

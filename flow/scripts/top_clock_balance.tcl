@@ -344,42 +344,7 @@ puts [format "SRAM trunk: %d delay stages" $stages]
 # registers of cfg_clk to those of clk; buffers scale across corners as the
 # clk tree does. Balanced on each clock's mean instead, the cfg_clk bridge
 # registers came out 37 ps late at SS once routed (run T5).
-set bridge {}
-foreach {from to} {cfg_clk clk clk cfg_clk} {
-  foreach path [find_timing_paths -from [get_clocks $from] -to [get_clocks $to] -group_path_count 100000 \
-      -endpoint_path_count 10 -unique_paths_to_endpoint] {
-    foreach pin [list [get_property $path startpoint] [get_property $path endpoint]] {
-      set cell [$pin instance]
-      if {[string match *DFF* [get_property $cell ref_name]] || [string match SDF* [get_property $cell ref_name]]} {
-        foreach clock_pin [get_pins -of_objects $cell -filter "is_clock==1"] {
-          dict set bridge [get_full_name $clock_pin] $clock_pin
-        }
-      }
-    }
-  }
-}
-
-# Mean arrival of cfg_clk's bridge registers less that of clk's, in ps
-proc bridge_offset {pins} {
-  set sums {clk 0.0 cfg_clk 0.0}
-  set counts {clk 0 cfg_clk 0}
-  foreach pin $pins {
-    foreach clock {clk cfg_clk} {
-      set arrival [clock_arrival_at $pin $clock $::clock_corner]
-      if {$arrival ne ""} {
-        dict set sums $clock [expr {[dict get $sums $clock] + $arrival}]
-        dict incr counts $clock
-      }
-    }
-  }
-  if {![dict get $counts clk] || ![dict get $counts cfg_clk]} {
-    utl::error FLW 913 "No bridge registers between clk and cfg_clk"
-  }
-  return [expr {[dict get $sums cfg_clk] / [dict get $counts cfg_clk] \
-    - [dict get $sums clk] / [dict get $counts clk]}]
-}
-
-set bridge_pins [dict values $bridge]
+set bridge_pins [bridge_register_pins]
 set config_net [[$block findBTerm cfg_clk] getNet]
 set loads {}
 foreach iterm [$config_net getITerms] {
@@ -390,7 +355,7 @@ foreach iterm [$config_net getITerms] {
 lassign [iterm_centre [lindex [[$block findBTerm cfg_clk] getBPins] 0]] config_x
 set stages 0
 set chain_net $config_net
-set offset [bridge_offset $bridge_pins]
+set offset [bridge_offset $bridge_pins $::clock_corner]
 while {$offset < 0.0 && $stages < 24} {
   set stage [add_clock_buffer cfg_clk_delay_$stages BUFx2_ASAP7_75t_L $chain_net \
     [expr {$config_x - 1.0}] [expr {$core_y1 - 2.0 - 0.27 * $stages}]]
@@ -400,7 +365,7 @@ while {$offset < 0.0 && $stages < 24} {
     $iterm connect $chain_net
   }
   estimate_parasitics -placement
-  set next [bridge_offset $bridge_pins]
+  set next [bridge_offset $bridge_pins $::clock_corner]
   if {abs($next) > abs($offset)} {
     foreach iterm $loads {
       $iterm connect $previous
@@ -415,7 +380,7 @@ while {$offset < 0.0 && $stages < 24} {
   incr stages
 }
 puts [format "cfg_clk: %d delay stages, bridge registers %+.1f ps from clk's, %d pins" $stages \
-  [bridge_offset $bridge_pins] [llength $bridge_pins]]
+  [bridge_offset $bridge_pins $::clock_corner] [llength $bridge_pins]]
 
 remove_idle_clock_buffers
 global_connect

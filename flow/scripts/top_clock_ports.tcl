@@ -1,6 +1,6 @@
-# Port register branches, after the repair
+# Port register branches, ahead of the constraints' second reading
 
-# Every figure is taken at the slow corner from placement parasitics.
+# Every figure is taken at SS and FF from placement parasitics.
 source flow/scripts/top_clock_procs.tcl
 set ::clock_corner slow
 set block [ord::get_db_block]
@@ -61,14 +61,34 @@ proc port_register_pins {clock} {
   return $clocked
 }
 
-proc leaf_offset {leaf clock pins mean} {
+# A register's offset from the target, in ps: the mean of its offsets at SS
+# and FF. Judged at SS alone, the west port registers were balanced there
+# and came out 15 ps later at FF, where input hold binds (run T12,
+# lk_length_q[3]: +3.9 ps at SS and +19.2 ps at FF at the end of the tree
+# step).
+proc register_offset {pin clock targets} {
+  set offsets {}
+  foreach corner {slow fast} {
+    set arrival [clock_arrival_at $pin $clock $corner]
+    if {$arrival eq ""} {
+      return ""
+    }
+    lappend offsets [expr {$arrival - [dict get $targets $corner]}]
+  }
+  return [expr {[tcl::mathop::+ {*}$offsets] / 2.0}]
+}
+
+proc leaf_offset {leaf clock pins targets} {
   estimate_parasitics -placement
   set offsets {}
   foreach pin $pins {
     set db_pin [sta::sta_to_db_pin $pin]
-    set arrival [clock_arrival_at $pin $clock $::clock_corner]
-    if {[net_driver [$db_pin getNet]] eq $leaf && $arrival ne ""} {
-      lappend offsets [expr {$arrival - $mean}]
+    if {[net_driver [$db_pin getNet]] ne $leaf} {
+      continue
+    }
+    set offset [register_offset $pin $clock $targets]
+    if {$offset ne ""} {
+      lappend offsets $offset
     }
   }
   return [expr {[tcl::mathop::+ {*}$offsets] / [llength $offsets]}]
@@ -96,12 +116,14 @@ proc balance_port_registers {pass} {
   set port_lead 10.0
   foreach clock {clk cfg_clk} {
     set pins [port_register_pins $clock]
-    set mean [expr {[clock_mean $clock] - $port_lead}]
+    set targets [dict create \
+      slow [expr {[mean_clock_arrival $clock slow] - $port_lead}] \
+      fast [expr {[mean_clock_arrival $clock fast] - $port_lead}]]
     set leaves {}
     set branches {}
     foreach pin $pins {
-      set arrival [clock_arrival_at $pin $clock $::clock_corner]
-      if {$arrival eq "" || abs($arrival - $mean) <= 8.0} {
+      set offset [register_offset $pin $clock $targets]
+      if {$offset eq "" || abs($offset) <= 8.0} {
         continue
       }
       set leaf [net_driver [[sta::sta_to_db_pin $pin] getNet]]
@@ -113,7 +135,7 @@ proc balance_port_registers {pass} {
       # 72 ps early at SS (run T6). An early one gets a leaf of its own after
       # the gate, which then takes delay stages; a late one stays.
       if {[$leaf findITerm A] eq "NULL"} {
-        if {$arrival < $mean} {
+        if {$offset < 0.0} {
           dict lappend branches [list [$leaf getName] 1 gated] [sta::sta_to_db_pin $pin]
         }
         continue
@@ -123,7 +145,7 @@ proc balance_port_registers {pass} {
           lappend leaves $leaf
         }
       } else {
-        dict lappend branches [list [$leaf getName] [expr {$arrival < $mean}]] [sta::sta_to_db_pin $pin]
+        dict lappend branches [list [$leaf getName] [expr {$offset < 0.0}]] [sta::sta_to_db_pin $pin]
       }
     }
 
@@ -148,7 +170,7 @@ proc balance_port_registers {pass} {
     }
     foreach leaf $leaves {
       set input [$leaf findITerm A]
-      set offset [leaf_offset $leaf $clock $pins $mean]
+      set offset [leaf_offset $leaf $clock $pins $targets]
       set before $offset
       # A leaf never climbs onto the net of a clock gate or of the clock
       # pin. In run T7 the leaves of the configuration command group had
@@ -165,7 +187,7 @@ proc balance_port_registers {pass} {
           break
         }
         $input connect $above
-        set offset [leaf_offset $leaf $clock $pins $mean]
+        set offset [leaf_offset $leaf $clock $pins $targets]
       }
       set added 0
       while {$offset < -6.0 && $added < 8} {
@@ -173,13 +195,13 @@ proc balance_port_registers {pass} {
         set previous [$input getNet]
         set stage [add_clock_buffer [$leaf getName]_delay_${pass}_$added BUFx2_ASAP7_75t_L $previous $x $y]
         $input connect [[$stage findITerm Y] getNet]
-        set moved [leaf_offset $leaf $clock $pins $mean]
+        set moved [leaf_offset $leaf $clock $pins $targets]
         if {$moved > -$offset} {
           $input connect $previous
           set stage_net [[$stage findITerm Y] getNet]
           odb::dbInst_destroy $stage
           odb::dbNet_destroy $stage_net
-          set offset [leaf_offset $leaf $clock $pins $mean]
+          set offset [leaf_offset $leaf $clock $pins $targets]
           break
         }
         set offset $moved

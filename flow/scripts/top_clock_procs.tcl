@@ -134,3 +134,43 @@ proc move_off_partitions {} {
   }
   return $moved
 }
+
+# Bridge registers: the clock pins of the registers at either end of a timed
+# path from clk to cfg_clk or back
+proc bridge_register_pins {} {
+  set bridge {}
+  foreach {from to} {cfg_clk clk clk cfg_clk} {
+    foreach path [find_timing_paths -from [get_clocks $from] -to [get_clocks $to] -group_path_count 100000 \
+        -endpoint_path_count 10 -unique_paths_to_endpoint] {
+      foreach pin [list [get_property $path startpoint] [get_property $path endpoint]] {
+        set cell [$pin instance]
+        if {[string match *DFF* [get_property $cell ref_name]] || [string match SDF* [get_property $cell ref_name]]} {
+          foreach clock_pin [get_pins -of_objects $cell -filter "is_clock==1"] {
+            dict set bridge [get_full_name $clock_pin] $clock_pin
+          }
+        }
+      }
+    }
+  }
+  return [dict values $bridge]
+}
+
+# Mean arrival of cfg_clk's bridge registers less that of clk's, in ps
+proc bridge_offset {pins corner} {
+  set sums {clk 0.0 cfg_clk 0.0}
+  set counts {clk 0 cfg_clk 0}
+  foreach pin $pins {
+    foreach clock {clk cfg_clk} {
+      set arrival [clock_arrival_at $pin $clock $corner]
+      if {$arrival ne ""} {
+        dict set sums $clock [expr {[dict get $sums $clock] + $arrival}]
+        dict incr counts $clock
+      }
+    }
+  }
+  if {![dict get $counts clk] || ![dict get $counts cfg_clk]} {
+    utl::error FLW 913 "No bridge registers between clk and cfg_clk"
+  }
+  return [expr {[dict get $sums cfg_clk] / [dict get $counts cfg_clk] \
+    - [dict get $sums clk] / [dict get $counts clk]}]
+}

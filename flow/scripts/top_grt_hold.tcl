@@ -17,8 +17,17 @@
 # floor with any cell. The new cells are placed, legalized and
 # routed globally here, ahead of the detailed router.
 source flow/scripts/top_hold_cells.tcl
-unset_dont_use [get_lib_cells $::env(HOLD_DELAY_CELLS)]
+source /opt/signoff/sdc.tcl
+source flow/scripts/top_clock_procs.tcl
 global_route -start_incremental
+# The cfg_clk bridge comes first, so that setup repair and the hold cells
+# see its clock as it will stay (flow/scripts/top_grt_bridge.tcl). A later
+# cfg_clk takes setup from the paths that it launches into clk.
+source flow/scripts/top_grt_bridge.tcl
+if {$grt_bridge_stages > 0} {
+  repair_timing_helper -setup
+}
+unset_dont_use [get_lib_cells $::env(HOLD_DELAY_CELLS)]
 set grt_input_count [hold_delay_cells [list -from [hold_input_ports]] $::env(TOP_INPUT_HOLD_CELL) \
   $::env(TOP_GRT_HOLD_SETUP_GUARD) $::env(TOP_INPUT_HOLD_SETUP_FLOOR) 0 6 grt_input_hold -global_routing]
 set grt_hold_count [hold_delay_cells {} $::env(TOP_INPUT_HOLD_CELL) \

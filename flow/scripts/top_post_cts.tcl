@@ -3,17 +3,35 @@
 set block [ord::get_db_block]
 
 # Clock edits, then the constraints again
-# The constraints measure the mean clock arrival once the tree is built, so
-# we read them again after the clock edits below, once: an input delay with
-# a reference pin cannot be replaced in OpenSTA. ORFS has dropped SDC_FILE by
-# now.
+# The constraints time each port from the register nearest the mean clock
+# arrival (at_mean_arrival), chosen when they are read, and write_sdc carries
+# that register into the global route stage. An input delay with a
+# reference pin cannot be replaced in OpenSTA, so they are read once, after
+# every clock edit. In run T12 they came before the port register branches
+# (flow/scripts/top_clock_ports.tcl), which then moved the chosen register,
+# u_engine.read_uncorrectable, to 19.9 ps after the mean at SS by the end of
+# this step and 28.4 ps at global route: the flow read the lookup inputs'
+# setup about 60 ps worse than sign-off and refused 75 of 79 of them their
+# hold cells. The port branches find their registers by timing paths, on
+# the placement stage's constraints, whose ports have no reference pin.
+# ORFS has dropped SDC_FILE by now.
 set_propagated_clock [all_clocks]
 source /opt/signoff/sdc.tcl
 source flow/scripts/top_clock_balance.tcl
 detailed_placement
+estimate_parasitics -placement
+source flow/scripts/top_clock_ports.tcl
+detailed_placement
+estimate_parasitics -placement
 set ::clock_tree_built 1
 source $::env(FLOW_SDC_FILE)
-estimate_parasitics -placement
+foreach {name pin} [array get ::clock_arrival::chosen] {
+  regexp {^([^,]+),(.*)$} $name -> clock label
+  set offsets [lmap corner {slow fast} {
+    format %+.1f [expr {[clock_arrival_at $pin $clock $corner] - [mean_clock_arrival $clock $corner]}]
+  }]
+  puts "Port budgets of $clock from $label, [join $offsets { and }] ps from the mean at SS and FF"
+}
 report_worst_slack -max
 report_worst_slack -min
 
@@ -24,7 +42,6 @@ unset_dont_use [get_lib_cells $::env(HOLD_DELAY_CELLS)]
 repair_timing_helper
 source flow/scripts/top_input_hold.tcl
 set_dont_use $::env(DONT_USE_CELLS)
-source flow/scripts/top_clock_ports.tcl
 # Long signal nets
 # Nets between the spine and the west column run about 200 um. The repair at
 # global route judged them within the slew limit, but the router took some
