@@ -19,14 +19,25 @@
 source flow/scripts/top_hold_cells.tcl
 source /opt/signoff/sdc.tcl
 source flow/scripts/top_clock_procs.tcl
-global_route -start_incremental
 # The cfg_clk bridge comes first, so that setup repair and the hold cells
 # see its clock as it will stay (flow/scripts/top_grt_bridge.tcl). A later
-# cfg_clk takes setup from the paths that it launches into clk.
+# cfg_clk takes setup from the paths that it launches into clk, so setup is
+# repaired again, as the stage's own repair runs: on the routed new stages,
+# outside the incremental route, which is opened after it for the
+# legalizer (inside it, the repair stopped with EST-0104).
+global_route -start_incremental
 source flow/scripts/top_grt_bridge.tcl
+detailed_placement
+global_route -end_incremental
+estimate_parasitics -global_routing
 if {$grt_bridge_stages > 0} {
   repair_timing_helper -setup
+  global_route -start_incremental
+  detailed_placement
+  global_route -end_incremental
+  estimate_parasitics -global_routing
 }
+global_route -start_incremental
 unset_dont_use [get_lib_cells $::env(HOLD_DELAY_CELLS)]
 set grt_input_count [hold_delay_cells [list -from [hold_input_ports]] $::env(TOP_INPUT_HOLD_CELL) \
   $::env(TOP_GRT_HOLD_SETUP_GUARD) $::env(TOP_INPUT_HOLD_SETUP_FLOOR) 0 6 grt_input_hold -global_routing]
