@@ -7,7 +7,9 @@
 # cell share its layout, so no cell moves and no wire changes:
 #
 # * setup: cells on the worst setup paths take a faster flavour while the
-#   design's worst and total setup slack improve and the hold slack at the
+#   design's worst setup slack does not fall, the setup slack short of
+#   TOP_ECO_SETUP_MARGIN summed over the endpoints shrinks, and the hold
+#   slack at the
 #   cell's outputs stays above TOP_ECO_HOLD_MARGIN, up to
 #   TOP_ECO_SETUP_MARGIN above zero;
 # * hold: the data cells of register-to-register paths that miss hold by
@@ -21,7 +23,9 @@
 #   moves it back;
 # * the clock stages of a partition copy or of the cfg_clk bridge that lies
 #   more than TOP_ECO_LEVEL_SKEW ps from the clk mean at SS or FF take the
-#   flavour that moves it back.
+#   flavour that moves it back;
+# * the driver of a net with a pin over its slew limit takes a faster
+#   flavour while the pin's slew falls and setup and hold keep.
 #
 # Sizing and buffering need a new route. The detailed router does not keep
 # the wires already there (with only the touched nets' wires removed, its
@@ -66,6 +70,7 @@ set hold_swaps [hold_by_flavour $::env(TOP_ECO_HOLD_MARGIN) $::env(TOP_ECO_HOLD_
 set leaf_swaps [setup_by_clock_flavour $::env(TOP_ECO_HOLD_MARGIN) 8]
 set port_swaps [port_skew_by_flavour $::env(TOP_ECO_PORT_SHARE) $::env(TOP_ECO_HOLD_MARGIN) 12]
 set level_swaps [level_skew_by_flavour $::env(TOP_ECO_LEVEL_SKEW) $::env(TOP_ECO_SETUP_MARGIN) $::env(TOP_ECO_HOLD_MARGIN)]
+set slew_swaps [slew_by_flavour $::env(TOP_ECO_SETUP_MARGIN) $::env(TOP_ECO_HOLD_MARGIN)]
 
 foreach inst [$block getInsts] {
   if {![dict exists $places [$inst getName]]} {
@@ -87,7 +92,7 @@ if {[bterm_boxes] ne $bterms_before} {
 if {[macro_places] ne $macros_before} {
   utl::error FLW 938 "ECO moved a macro or partition"
 }
-report_state "after $setup_swaps setup, $hold_swaps hold, $leaf_swaps leaf, $port_swaps port leaf and $level_swaps level flavour swaps"
+report_state "after $setup_swaps setup, $hold_swaps hold, $leaf_swaps leaf, $port_swaps port leaf, $level_swaps level and $slew_swaps slew flavour swaps"
 
 write_db $::env(RESULTS_DIR)/5_route.odb
 puts "ECO: wrote 5_route.odb for the finish stage"

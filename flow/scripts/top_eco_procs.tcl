@@ -346,7 +346,7 @@ proc setup_by_flavour {hold_margin setup_margin rounds} {
   for {set round 1} {$round <= $rounds} {incr round} {
     set wns [worst_slack max]
     if {$wns >= $setup_margin} break
-    set tns [total_slack max]
+    set tns [total_shortfall $setup_margin]
     set cells {}
     set names {}
     foreach path [find_timing_paths -path_delay max -sort_by_slack -group_path_count 20 -endpoint_path_count 1 \
@@ -368,12 +368,12 @@ proc setup_by_flavour {hold_margin setup_margin rounds} {
       set old [swap_flavour $cell -1]
       if {$old eq ""} continue
       set new_wns [worst_slack max]
-      set new_tns [total_slack max]
+      set new_tns [total_shortfall $setup_margin]
       if {$new_wns < $wns || $new_tns <= $tns || [output_hold_slack $cell] < min($hold_before, $hold_margin)} {
         restore_master $cell $old
         continue
       }
-      puts [format "ECO setup: %s %s to %s, WNS %.1f to %.1f ps, TNS %.1f to %.1f ps" [get_full_name $cell] \
+      puts [format "ECO setup: %s %s to %s, WNS %.1f to %.1f ps, shortfall under the margin %.1f to %.1f ps" [get_full_name $cell] \
         $old [get_property $cell ref_name] $wns $new_wns $tns $new_tns]
       set wns $new_wns
       set tns $new_tns
@@ -384,6 +384,18 @@ proc setup_by_flavour {hold_margin setup_margin rounds} {
   }
   puts "ECO setup: $swaps flavour swaps on data paths"
   return $swaps
+}
+# Setup slack short of the margin, summed over the endpoints that have less,
+# in ps (0 or negative). The total negative slack alone stops counting once
+# every path is above zero: in run T13 the step stopped at +1.3 ps on
+# lk_field_q[17], whose hold cells had 37.8 ps of hold to spare, and sign-off
+# read -2.0 ps there.
+proc total_shortfall {margin} {
+  set total 0.0
+  foreach path [find_timing_paths -path_delay max -group_path_count 100000 -endpoint_path_count 1 -slack_max $margin] {
+    set total [expr {$total + [get_property $path slack] - $margin}]
+  }
+  return $total
 }
 proc output_hold_slack {cell} {
   set worst 1e9
@@ -665,5 +677,68 @@ proc level_skew_by_flavour {limit setup_margin hold_margin} {
     puts [format "ECO level: %s at %+.1f ps from the clk mean (worst of SS and FF)" $what [level_offset $what]]
   }
   puts "ECO level: $swaps flavour swaps on partition and bridge clock stages"
+  return $swaps
+}
+
+# Slew by the driver's flavour
+# A pin over its slew limit gets the driver of its net a faster flavour, a
+# step at a time, while the pin's slew falls. The step stands only where
+# setup does not fall below the lesser of its value before and setup_margin,
+# and hold below the lesser of its value before and hold_margin. In run T13
+# the router left place5145/A at 327 ps (limit 320) after global route's
+# repair had judged it within the limit less its margin.
+proc slew_violations {} {
+  sta::redirect_string_begin
+  report_check_types -max_slew -violators
+  set text [sta::redirect_string_end]
+  set found {}
+  foreach line [split $text \n] {
+    if {[regexp {^\s*(\S+)\s+(-?[0-9.]+)\s+(-?[0-9.]+)\s+(-?[0-9.]+)\s+\(VIOLATED\)} $line -> pin limit slew slack]} {
+      if {![dict exists $found $pin] || $slack < [dict get $found $pin]} {
+        dict set found $pin $slack
+      }
+    }
+  }
+  return $found
+}
+
+proc slew_by_flavour {setup_margin hold_margin} {
+  set swaps 0
+  dict for {name slack} [slew_violations] {
+    set pin [get_pins -quiet $name]
+    if {$pin eq ""} {
+      puts "ECO slew: $name is no instance pin, left"
+      continue
+    }
+    set driver [get_pins -quiet -of_objects [get_nets -of_objects $pin] -filter "direction == output"]
+    if {[llength $driver] != 1} {
+      puts "ECO slew: $name has no single driver, left"
+      continue
+    }
+    set cell [get_cells -of_objects $driver]
+    while {1} {
+      set setup_before [worst_slack max]
+      set hold_before [worst_slack min]
+      set old [swap_flavour $cell -1]
+      if {$old eq ""} break
+      set violations [slew_violations]
+      set now [expr {[dict exists $violations $name] ? [dict get $violations $name] : 0.0}]
+      set setup [worst_slack max]
+      set hold [worst_slack min]
+      if {$now <= $slack || $setup < min($setup_before, $setup_margin) || $hold < min($hold_before, $hold_margin)} {
+        restore_master $cell $old
+        puts [format "ECO slew: %s %s to %s not kept: %s %.1f to %.1f ps over, setup %.1f to %.1f ps, hold %.1f to %.1f ps" \
+          [get_full_name $cell] $old [flavour_twin $old -1] $name [expr {-$slack}] [expr {-$now}] \
+          $setup_before $setup $hold_before $hold]
+        break
+      }
+      puts [format "ECO slew: %s %s to %s, %s %.1f to %.1f ps over the limit" [get_full_name $cell] $old \
+        [get_property $cell ref_name] $name [expr {-$slack}] [expr {-$now}]]
+      incr swaps
+      set slack $now
+      if {$slack >= 0.0} break
+    }
+  }
+  puts "ECO slew: $swaps flavour swaps, [dict size [slew_violations]] pins over the limit left"
   return $swaps
 }
