@@ -16,6 +16,9 @@
 #   less than TOP_ECO_HOLD_MARGIN take a slower flavour, the launching
 #   register first, where the cell keeps TOP_ECO_HOLD_SETUP_GUARD ps of
 #   setup;
+# * an SRAM input that still misses hold gets its macro's clock buffer,
+#   then the SRAM trunk's stages above it, a faster flavour while the
+#   macro's hold rises and setup keeps;
 # * the capture leaf of the worst setup path takes a slower flavour where
 #   that raises setup slack without a hold miss at the leaf's registers;
 # * the leaf of a port register that lies more than TOP_ECO_PORT_SHARE of
@@ -67,9 +70,14 @@ report_state "router's database, extracted"
 
 set setup_swaps [setup_by_flavour $::env(TOP_ECO_HOLD_MARGIN) $::env(TOP_ECO_SETUP_MARGIN) 6]
 set hold_swaps [hold_by_flavour $::env(TOP_ECO_HOLD_MARGIN) $::env(TOP_ECO_HOLD_SETUP_GUARD) 4]
+set macro_swaps [macro_hold_by_clock_flavour $::env(TOP_ECO_HOLD_MARGIN) $::env(TOP_ECO_SETUP_MARGIN)]
 set leaf_swaps [setup_by_clock_flavour $::env(TOP_ECO_HOLD_MARGIN) 8]
 set port_swaps [port_skew_by_flavour $::env(TOP_ECO_PORT_SHARE) $::env(TOP_ECO_HOLD_MARGIN) 12]
 set level_swaps [level_skew_by_flavour $::env(TOP_ECO_LEVEL_SKEW) $::env(TOP_ECO_SETUP_MARGIN) $::env(TOP_ECO_HOLD_MARGIN)]
+# The hold steps may take setup down to zero (run TN7: +8.5 to +0.2 ps in
+# this stage's reading, which has read 3 to 4 ps above sign-off's), so
+# setup gets a second pass on what they left.
+set setup_swaps [expr {$setup_swaps + [setup_by_flavour $::env(TOP_ECO_HOLD_MARGIN) $::env(TOP_ECO_SETUP_MARGIN) 6]}]
 set slew_swaps [slew_by_flavour $::env(TOP_ECO_SETUP_MARGIN) $::env(TOP_ECO_HOLD_MARGIN)]
 
 foreach inst [$block getInsts] {
@@ -92,7 +100,7 @@ if {[bterm_boxes] ne $bterms_before} {
 if {[macro_places] ne $macros_before} {
   utl::error FLW 938 "ECO moved a macro or partition"
 }
-report_state "after $setup_swaps setup, $hold_swaps hold, $leaf_swaps leaf, $port_swaps port leaf, $level_swaps level and $slew_swaps slew flavour swaps"
+report_state "after $setup_swaps setup, $hold_swaps hold, $macro_swaps SRAM clock, $leaf_swaps leaf, $port_swaps port leaf, $level_swaps level and $slew_swaps slew flavour swaps"
 
 write_db $::env(RESULTS_DIR)/5_route.odb
 puts "ECO: wrote 5_route.odb for the finish stage"

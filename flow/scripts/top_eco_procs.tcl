@@ -742,3 +742,86 @@ proc slew_by_flavour {setup_margin hold_margin} {
   puts "ECO slew: $swaps flavour swaps, [dict size [slew_violations]] pins over the limit left"
   return $swaps
 }
+
+# Hold at the SRAM inputs by the SRAM clock's flavour
+# The SRAM and register file views ask for 50 ps of hold, and where the
+# launching register's cells are already of the slowest flavour the hold
+# step has nothing left to swap. In run TN7 the counters' write enables and
+# data, launched by R-flavour cells behind the s19 clock gate, missed hold by
+# up to 8.4 ps at FF. The macro's own clock buffer, then each stage above it
+# on the SRAM trunk, takes a faster flavour while the macro's worst hold
+# slack rises; a stage stands only where the design's setup slack stays
+# above the lesser of its value before and setup_margin, and its hold slack
+# does not fall further. Stages above the macro's own buffer clock every
+# SRAM.
+proc macro_clock_stages {macro_clock_pin} {
+  set stages {}
+  set iterm [sta::sta_to_db_pin $macro_clock_pin]
+  while {1} {
+    set driver [net_driver [$iterm getNet]]
+    if {$driver eq "" || [$driver findITerm A] eq "NULL"} break
+    lappend stages [get_cells [$driver getName]]
+    set iterm [$driver findITerm A]
+  }
+  return $stages
+}
+
+proc macro_hold_slack {macro} {
+  set worst 1e9
+  foreach pin [get_pins -quiet -of_objects $macro -filter "direction == input"] {
+    set slack [get_property $pin slack_min]
+    if {$slack ne "INF"} {
+      set worst [expr {min($worst, $slack)}]
+    }
+  }
+  return $worst
+}
+
+proc macro_hold_by_clock_flavour {hold_margin setup_margin} {
+  set swaps 0
+  set done {}
+  foreach path [find_timing_paths -path_delay min -group_path_count 1000 -endpoint_path_count 1 \
+      -slack_max $hold_margin] {
+    set macro [get_cells -of_objects [get_property $path endpoint]]
+    set name [get_full_name $macro]
+    if {$name in $done || ![regexp {^fake} [get_property $macro ref_name]]} continue
+    lappend done $name
+    # A register file has a read and a write clock. A stage on the other
+    # clock's branch leaves the worst input's hold where it was, and goes
+    # back.
+    set stages {}
+    foreach clock_pin [get_pins -quiet -of_objects $macro -filter "is_clock == 1"] {
+      foreach stage [macro_clock_stages $clock_pin] {
+        if {$stage ni $stages} {
+          lappend stages $stage
+        }
+      }
+    }
+    foreach stage $stages {
+      while {1} {
+        set slack [macro_hold_slack $macro]
+        if {$slack >= $hold_margin} break
+        set setup_before [worst_slack max]
+        set hold_before [worst_slack min]
+        set old [swap_flavour $stage -1]
+        if {$old eq ""} break
+        set new_slack [macro_hold_slack $macro]
+        set setup [worst_slack max]
+        set hold [worst_slack min]
+        if {$new_slack <= $slack || $setup < min($setup_before, $setup_margin) || $hold < $hold_before} {
+          restore_master $stage $old
+          puts [format "ECO macro hold: %s %s to %s not kept: %s %.1f to %.1f ps, setup %.1f to %.1f ps, hold %.1f to %.1f ps" \
+            [get_full_name $stage] $old [flavour_twin $old -1] $name $slack $new_slack $setup_before $setup $hold_before $hold]
+          break
+        }
+        puts [format "ECO macro hold: %s %s to %s, %s %.1f to %.1f ps" [get_full_name $stage] $old \
+          [get_property $stage ref_name] $name $slack $new_slack]
+        incr swaps
+      }
+      if {[macro_hold_slack $macro] >= $hold_margin} break
+    }
+    puts [format "ECO macro hold: %s at %.1f ps" $name [macro_hold_slack $macro]]
+  }
+  puts "ECO macro hold: $swaps flavour swaps on SRAM clock stages"
+  return $swaps
+}
