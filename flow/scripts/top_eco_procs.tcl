@@ -779,13 +779,19 @@ proc macro_hold_slack {macro} {
 
 proc macro_hold_by_clock_flavour {hold_margin setup_margin} {
   set swaps 0
-  set done {}
+  # Path objects do not survive a cell swap (signal 11 in run TN7's first
+  # attempt), so the macros are read out first.
+  set names {}
   foreach path [find_timing_paths -path_delay min -group_path_count 1000 -endpoint_path_count 1 \
       -slack_max $hold_margin] {
     set macro [get_cells -of_objects [get_property $path endpoint]]
     set name [get_full_name $macro]
-    if {$name in $done || ![regexp {^fake} [get_property $macro ref_name]]} continue
-    lappend done $name
+    if {$name ni $names && [regexp {^fake} [get_property $macro ref_name]]} {
+      lappend names $name
+    }
+  }
+  foreach name $names {
+    set macro [get_cells $name]
     # A register file has a read and a write clock. A stage on the other
     # clock's branch leaves the worst input's hold where it was, and goes
     # back.
