@@ -17,13 +17,11 @@ share the RTL, the ports, the constraints and the scripts, and the narrowed
 one is built with ``REVISION=narrow``. Where this page names no revision,
 what it says holds for both.
 
-The base partition is signed off (run P5), and so are the narrowed
-partition (run PN1) and the narrowed top (run TN6): the narrowed revision is
-signed off at both levels. The base top (run T12) is routed to GDS and
-judged whole, and leaves input hold at FF and one AXI input's setup open,
-so the base revision is not signed off. The README lists the misses. All
-four were rebuilt from committed files into an empty build folder for
-these runs.
+Every level of both revisions is signed off: the base partition (run P5),
+the base top (run T13), the narrowed partition (run PN1) and the narrowed
+top (run TN7). The partitions were rebuilt from committed files into an
+empty build folder (runs T12 and TN6, with P5's and PN1's figures), and the
+tops were run again from the tree step for T13 and TN7.
 
 Outline
 -------
@@ -298,18 +296,18 @@ The committed run records give only these insertion figures:
      - 287 to 309 ps
      - T6
    * - ``cfg_clk`` bridge registers against those of ``clk``, routed
-     - SS
-     - +24.1 ps (limit 30)
-     - T6E, level skew on T6
+     - SS, FF
+     - +22.8 ps, -15.3 ps (limit 30); narrowed +12.2 ps, -18.0 ps
+     - T13 and TN7, level skew; balanced again after global routing
 
 The routed insertion delay of each clock pin at each corner is given by the
 hand-off Liberty of each revision, and the step that writes each view also
 reports both clocks' latency at its corner. Routed and extracted, the base
-top of run T12 clocks its ``clk`` registers at a mean of 422.0 ps at SS and
-270.1 ps at FF and its ``cfg_clk`` registers at 380.2 and 218.5 ps (sign-off's
-clock arrival figures), and its SRAMs 55.9 and 31.5 ps ahead of the ``clk``
-mean (``make level-skew``). The narrowed top of run TN6 clocks them at 369.4
-and 231.3 ps, 388.5 and 220.1 ps, and 42.6 and 20.1 ps ahead.
+top of run T13 clocks its ``clk`` registers at a mean of 415.6 ps at SS and
+263.2 ps at FF and its ``cfg_clk`` registers at 439.0 and 248.0 ps (sign-off's
+clock arrival figures), and its SRAMs 61.9 and 35.3 ps ahead of the ``clk``
+mean (``make level-skew``). The narrowed top of run TN7 clocks them at 382.7
+and 243.6 ps, 418.3 and 238.4 ps, and 62.8 and 21.6 ps ahead.
 The narrowed partition's record (PN1) does not state its insertion delay.
 
 Scan
@@ -413,27 +411,27 @@ each partition copy with the partition run's own measured power.
      - 1.49%
      - 1.96%
      - 2.0%
-     - T12
+     - T13
    * - both levels, base
      - 2.10%
      - 2.46%
      - 3.0%
-     - IR sum on T12 and P5
+     - IR sum on T13 and P5
    * - ``rme_top``, narrowed
      - 1.49%
      - 1.97%
      - 2.0%
-     - TN6
+     - TN7
    * - both levels, narrowed
      - 2.01%
      - 2.47%
      - 3.0%
-     - IR sum on TN6 and PN1
+     - IR sum on TN7 and PN1
 
 At the requirements' macro powers, ``make ir-estimate`` puts the top's drop
-at 0.69% VDD and 0.80% VSS in the base (run T12) and 0.67% VDD and 0.84% VSS in the
-narrowed top (run TN6); its calibration at sign-off's powers reads within 7%
-of sign-off (1.39% and 2.00% against 1.49% and 1.96% in T12). These are estimates, beside the signed-off figures above.
+at 0.69% VDD and 0.80% VSS in the base (run T13) and 0.67% VDD and 0.84% VSS in the
+narrowed top (run TN7); its calibration at sign-off's powers reads within 7%
+of sign-off (1.39% and 2.00% against 1.49% and 1.96% in T13). These are estimates, beside the signed-off figures above.
 
 Every figure in this table rests on the SRAM powers below and is an
 estimate. The top's worst drop lies at the counter files in the column's
@@ -478,9 +476,9 @@ sign-off outputs read 4.67 ps for hold and 3.77 ps for setup at SS, and
 2.91 ps and 2.62 ps at FF (limit 8 ps). Flat timing of T8 passes every
 partition and boundary path and fails only on the top's own paths. On the
 rebuilt runs, ``make view-agreement`` reads the views optimistic by at most
-4.99 ps for hold and 3.77 ps for setup at SS on T12, and 5.09 ps and 3.69 ps
-on TN6; flat timing passes every partition and boundary path on both, and
-passes whole on TN6. Each revision uses its
+4.88 ps for hold and 3.81 ps for setup at SS on T13, and 5.71 ps and 3.55 ps
+on TN7; flat timing passes whole on both (the narrowed top's own hold paths
+at FF with no margin left, 0.0 ps to a tenth of a ps). Each revision uses its
 own partition's views, base from P5 and narrowed from PN1, and they are not
 interchangeable.
 

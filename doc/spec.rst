@@ -538,7 +538,10 @@ macros' inputs get more hold time.
 bring the mean arrival of its bridge registers (those at either end of a path
 between the clocks) to that of ``clk``'s bridge registers. Balanced on each
 clock's whole mean instead, the ``cfg_clk`` bridge registers came out 37 ps
-late at SS once routed (run T5). Every register at the end of a path from
+late at SS once routed (run T5). Balanced on placement estimates alone, they
+came out 34 to 46 ps early once routed (run T12), so the global route step
+adds stages again on its own wires, as many as bring the larger of the SS
+and FF offsets lowest (run T13: +22.8 ps at SS, -15.3 ps at FF). Every register at the end of a path from
 an input or to an output is a port register, in both clocks, the heads and
 tails of the top's scan chains included, since sign-off counts those in
 shift mode; only ``scan_en`` and ``test_mode``, which reach every scan flop,
@@ -550,8 +553,12 @@ the gate, and a late one there stays. No leaf climbs onto the net of a
 clock gate or of the clock pin: in run T7 the command group's leaves had
 climbed onto the output of its ICGx1, which then drove 17 loads at a slew of
 425 ps.
-The layout flow repairs input hold 25 ps early (``input_hold_margin`` in its
-constraints, zero in sign-off's). Once routed, the port registers' clock in
+A register's offset is the mean of its offsets at SS and FF (run T13; on SS
+alone, T12's west port registers came out 15 ps later at FF, where input
+hold binds). The flow reads its port budgets after these edits, so that the
+reference register that ``at_mean_arrival`` chooses stays where it was
+chosen. The layout flow repairs input hold 40 ps early (``input_hold_margin``
+in its constraints, zero in sign-off's). Once routed, the port registers' clock in
 run T7 came down its long branch to the west strip up to 40 ps after the mean
 at FF, where the flow had placed it 10 ps ahead, and ``lk_field[35]`` missed
 hold by 29.9 ps.

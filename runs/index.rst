@@ -277,3 +277,15 @@ estimates.
      - 0
      - 2,267 / 2,146
      - `T12, TN6 <t12-tn6-rebuild.rst>`_
+   * - T13 / TN7
+     - ``rme_top``, ``rme_top_narrow``
+     - from the tree step: port budgets after the clock edits, port
+       registers on both corners, ``cfg_clk`` bridge on global route, ECO
+       setup by shortfall, slew and SRAM clock steps; whole sign-off run
+     - +7.9 / +6.8
+     - 0 / 0
+     - +7.3 (FF) / +6.9 (FF)
+     - 0 router violations
+     - 0
+     - 2,247 / 2,171
+     - `T13, TN7 <t13-tn7-tops.rst>`_

@@ -11,45 +11,42 @@ are two revisions: the base, and a narrowed one that gives the east
 neighbour a strip of 7% of the base's width and keeps every other pin where
 it was.
 
-![Routed base top, run T12: west column, spine along the north edge, four partitions](runs/images/t12_rme_top_final_all.png)
+![Routed base top, run T13: west column, spine along the north edge, four partitions](runs/images/t13_rme_top_final_all.png)
 
-The narrowed revision is **signed off** at both levels: `SIGNOFF PASS
-rme_part_narrow` and `SIGNOFF PASS rme_top_narrow`, 29 checks each (runs
-PN1 and TN6). The base revision is **not signed off**: `SIGNOFF PASS
-rme_part` (run P5), but the base top of run T12 misses hold on lookup
-inputs by 14.9 ps at FF (45 endpoints) and setup by 0.6 ps on one AXI
-input; routing, LVS, DRC, static drop, slew, port skew and clock slew pass
-there. Every level of both revisions was rebuilt from committed files into
-an empty build folder (`runs/t12-tn6-rebuild.rst`): the partitions and
-the narrowed top with the flow of commit 0fcaabe, the base top finished
-again from its routed database at commit d5070d4. The partitions came out
-with the same figures as P5 and PN1, and the table's figures come from
-these runs. The cause of the base's input misses is known (the
-flow's input budgets count from a reference register frozen at the tree
-step) and its fix is not yet made. Every miss stands in `signoff/pending`
-with its figure and cause.
+Both revisions are **signed off** at both levels by the installed `signoff`
+command: `SIGNOFF PASS rme_part` (run P5), `SIGNOFF PASS rme_top` (run
+T13), `SIGNOFF PASS rme_part_narrow` (run PN1) and `SIGNOFF PASS
+rme_top_narrow` (run TN7), 29 checks each. The partitions were rebuilt from
+committed files into an empty build folder in runs T12 and TN6 and came
+out with P5's and PN1's figures; the two tops of T13 and TN7 were run again
+from the tree step with the flow of commit 3fb9c84 (`runs/t13-tn7-tops.rst`).
+The table's figures come from these runs. Among the own scripts, every one
+passes on both revisions but the level skew check, which finds one port
+register per top more than 30 ps from the register mean at SS (the
+sign-off port skew limit of 41.7 ps passes). Open items stand in
+`signoff/pending` with their figures and causes.
 
 ## Targets and measured results
 
 | Target | Specification | Base | Narrowed |
 |---|---|---|---|
-| Setup at SS, after routing | slack at every corner | partition +13.2 ps (P5); top -0.6 ps on one AXI input (T12) | partition +21.5 ps (PN1); top +3.9 ps (TN6) |
-| Hold | slack at every corner | partition +12.7 ps (P5); top -14.9 ps at FF on lookup inputs, +9.1 ps at TT, +28.9 ps at SS (T12) | partition +6.0 ps (PN1); top +7.1 ps at FF, +16.2 ps at TT, +22.5 ps at SS (TN6) |
+| Setup at SS, after routing | slack at every corner | partition +13.2 ps (P5); top +7.9 ps (T13) | partition +21.5 ps (PN1); top +6.8 ps (TN7) |
+| Hold | slack at every corner | partition +12.7 ps (P5); top +7.3 ps at FF, +17.3 ps at TT, +23.0 ps at SS (T13) | partition +6.0 ps (PN1); top +6.9 ps at FF, +14.9 ps at TT, +15.6 ps at SS (TN7) |
 | Lookup rate | at least 1.19 G/s | 1.1905 G/s (bench `test=workload`) | same RTL |
 | Key to result | at most 20 cycles, constant | 17 (bench) | same RTL |
-| Port skew (sign-off, 5% of the period) | 41.7 ps `clk`, 83.3 ps `cfg_clk` | 32.9 ps, pass (T12) | 37.4 ps, pass (TN6) |
-| Flops of both levels within 30 ps at SS and FF | own script `make level-skew` | copies pass (within 24.0 ps at SS, 19.2 ps at FF); `cfg_clk` bridge -34.4 ps at SS, -46.3 ps at FF; a `cfg_clk` port register +32.9 ps at SS (T12) | copies and bridge pass; a `cfg_clk` port register +37.4 ps at SS (TN6) |
-| Partition views against flat timing | own script `make view-agreement`, 8 ps | SS hold 4.99 ps, setup 3.77 ps, pass (T12) | SS hold 5.09 ps, setup 3.69 ps, pass (TN6) |
-| Static IR drop | 1.0% partition, 2.0% top, 3% summed | partition 0.61%, 0.50%; top 1.49% VDD, 1.96% VSS; sum 2.10%, 2.46% (P5, T12) | partition 0.52%, 0.50%; top 1.49%, 1.97%; sum 2.01%, 2.47% (PN1, TN6) |
-| Top drop at the requirements' macro powers | estimate | 0.69% VDD, 0.80% VSS (T12, `make ir-estimate`) | 0.67%, 0.84% (TN6) |
-| Slew (320 ps) | no miss | none, worst 290 ps (T12) | none, worst 308.8 ps (TN6) |
-| Clock slew at TT | at most 60 ps | partition 35.2 ps; top 38.4 ps (T12) | partition 39.2 ps; top 41.2 ps (TN6) |
-| DRC, LVS, routing | clean | clean (P5, T12) | clean (PN1, TN6) |
-| SLVT share | at most 35% | partition 11.7%, top 8.9% (T12) | partition 11.6%, top 10.0% (TN6) |
+| Port skew (sign-off, 5% of the period) | 41.7 ps `clk`, 83.3 ps `cfg_clk` | 34.5 ps and 28.9 ps, pass (T13) | 24.2 ps and 41.9 ps, pass (TN7) |
+| Flops of both levels within 30 ps at SS and FF | own script `make level-skew` | copies within 20.4 ps, `cfg_clk` bridge +22.8 ps at SS and -15.3 ps at FF, pass; port register `u_events.ev_data[30]` +34.5 ps at SS, fails (T13) | copies within 16.3 ps, `cfg_clk` bridge +12.2 ps at SS and -18.0 ps at FF, pass; port register `u_cfg.g_word[0].inject_word[0]` (`cfg_clk`) +41.9 ps at SS, fails (TN7) |
+| Partition views against flat timing | own script `make view-agreement`, 8 ps | SS hold 4.88 ps, setup 3.81 ps, pass (T13) | SS hold 5.71 ps, setup 3.55 ps, pass (TN7) |
+| Static IR drop | 1.0% partition, 2.0% top, 3% summed | partition 0.61%, 0.50%; top 1.49% VDD, 1.96% VSS; sum 2.10%, 2.46% (P5, T13) | partition 0.52%, 0.50%; top 1.49%, 1.97%; sum 2.01%, 2.47% (PN1, TN7) |
+| Top drop at the requirements' macro powers | estimate | 0.69% VDD, 0.80% VSS (T13, `make ir-estimate`) | 0.67%, 0.84% (TN7) |
+| Slew (320 ps) | no miss | none, worst 315.1 ps (T13) | none, worst 311.6 ps (TN7) |
+| Clock slew at TT | at most 60 ps | partition 35.2 ps; top 58.6 ps (T13) | partition 39.2 ps; top 53.2 ps (TN7) |
+| DRC, LVS, routing | clean | clean (P5, T13) | clean (PN1, TN7) |
+| SLVT share | at most 35% | partition 11.7%, top 10.7% (T13) | partition 11.6%, top 11.6% (TN7) |
 | Outline | about 2.5 to 1; at most 66,929 um2 | 409.05 x 163.62 um | 380.376 x 163.62 um |
 | Channels | at most 12 um | 10.15 um (column to P0), 10.37 um | 10.15 um, 10.04 um |
-| Pins | narrowed keeps west, north, south pins and east order | | `make compare-pins` passes on T12 and TN6: 269 in place, 33 in order |
-| Power, `test=workload` | | partition 30.9 mW, top 174.1 mW with four partitions (T12) | 30.9 mW, 173.9 mW (TN6) |
+| Pins | narrowed keeps west, north, south pins and east order | | `make compare-pins` passes on T13 and TN7: 269 in place, 33 in order |
+| Power, `test=workload` | | partition 30.9 mW, top 174.2 mW with four partitions (T13) | 30.9 mW, 173.9 mW (TN7) |
 
 `RULES` stays at 240. The placed partition has about 13,400 cells and the
 placed top about 12,300, so the design comes to about 66,000 placed cells,
@@ -62,38 +59,28 @@ Closed: specification, interface and integration notes for both revisions
 (`doc/`), the reference model (`model/`), the RTL (`rtl/`), the
 self-checking benches (`tb/`), constraints by level and mode
 (`constraints/`), both levels' flows with our own floorplan, power grid,
-scan, clock and repair hooks (`flow/`), sign-off of both partitions and of
-the narrowed top (P5, PN1, TN6), the pin comparison between revisions and
+scan, clock, repair and post-route ECO hooks (`flow/`), sign-off of all
+four levels (P5, T13, PN1, TN7), the pin comparison between revisions and
 the hand-off views of both revisions (`make handoff`, into
-`build/handoff/base` and `build/handoff/narrow`). At the base top (T12)
-every check but slack passes sign-off.
+`build/handoff/base` and `build/handoff/narrow`; the tops' views written
+again on T13 and TN7, the partitions' on P5 and PN1).
 
 Open, all in `signoff/pending`:
 
-* Base top, hold on the lookup inputs, -14.9 ps at FF on 45 endpoints
-  (T12). The flow reads its constraints once, in the tree step, where
-  `at_mean_arrival` names the register then nearest the mean as the
-  reference pin of every input budget, and `write_sdc` carries that pin to
-  the later stages. At global routing that register is clocked 61 ps after
-  the register mean at SS, so the flow saw 42.4 ps of setup on
-  `lk_length_q[3]` where sign-off finds 174.8 ps, and its hold repairs,
-  which keep setup, stopped with the path short (-3.9 ps at FF there,
-  -14.9 ps once routed). Not yet tried: input budgets in the later stages
-  from each stage's own mean arrival.
-* Base top, setup -0.6 ps on `s_axi_awaddr[3]` (T12), an AXI input with
-  six hold buffers on it. The flow read +18.1 ps there at global route and
-  the post-route ECO +1.9 ps; the difference was not traced further.
-* Flat timing (`flat_timing`): the narrowed revision passes in both modes
-  at SS and FF; the base fails on the same top paths, its input hold
-  reading -26.3 ps at FF, since the flat mean takes in the partitions'
-  flops, which lie up to 19.2 ps before the top's there.
-* Level skew (`level_clock_skew`): every partition copy passes at both
-  tops, after the ECO's flavour steps on their clock stages. Open: the
-  base's `cfg_clk` bridge, 34.4 ps early at SS and 46.3 ps at FF, and one
-  `cfg_clk` port register at each top at SS (+32.9 and +37.4 ps against 30;
-  sign-off's port skew limit of 41.7 ps passes).
+* Level skew (`level_clock_skew`, own script): every partition copy and
+  both `cfg_clk` bridges pass at both tops. Open: one port register per top at SS, base
+  `u_events.ev_data[30]` (`clk`) at +34.5 ps and narrowed
+  `u_cfg.g_word[0].inject_word[0]` (`cfg_clk`) at +41.9 ps, against 30 ps
+  (T13, TN7); sign-off's port skew limits (41.7 ps for `clk`, 83.3 ps for
+  `cfg_clk`) pass. The narrowed register sits behind its word's clock gate,
+  where the port branch step stops climbing. Attempts: gated
+  registers on their own leaves (T7), per-copy delays and split leaves
+  (T8, TN2), the complete port register list (T11, TN5), flavour steps in
+  the ECO (T12, TN6), and port register leaves judged on both corners
+  (T13, TN7).
 * `make signoff` has not been run as one command from a clean checkout; its
-  steps were run side by side from an empty build folder (T12, TN6).
+  steps were run side by side (T12, TN6 from an empty build folder; T13 and
+  TN7 from the tree step).
 
 ### Surviving mutants
 
@@ -114,12 +101,18 @@ top output dumped per cycle and compared with the unchanged RTL.
 
 ## Release 1.0
 
-Release 1.0 has not been made. `signoff run --release` was run on both
-partitions (`SIGNOFF PASS rme_part`, `SIGNOFF PASS rme_part_narrow`, at
-commit d5070d4) and on the narrowed top (`SIGNOFF PASS rme_top_narrow`, 30 passed). The base top's input misses have a
-cause that was found only after T12 and a fix that has not been tried, so
-they are not yet misses that met three well-founded attempts, and the base
-top's release bars were not run.
+Release 1.0 is the commit tagged `v1.0`; its flow is that of commit 3fb9c84,
+from which T13 and TN7 were built, and it adds these runs' records.
+`signoff run --release` passed at every level of both revisions:
+`SIGNOFF PASS rme_part` and `SIGNOFF PASS rme_part_narrow` (29 passed,
+commit d5070d4, whose partition flow is unchanged since), `SIGNOFF PASS
+rme_top` (30 passed, T13) and `SIGNOFF PASS rme_top_narrow` (30 passed,
+TN7). Signed off: both levels of both revisions. Open, with its best figure
+and cause, and not a sign-off check: the own level skew script's port
+register limit of 30 ps at SS, missed by one register per top (+34.5 ps in
+the base, +41.9 ps in the narrowed top, where sign-off's port skew limits
+of 41.7 and 83.3 ps pass), after five attempts listed in `signoff/pending`.
+`make signoff` has not been run as one command from a clean checkout.
 
 ## Tools
 
