@@ -101,7 +101,7 @@ top output dumped per cycle and compared with the unchanged RTL.
 
 ## Release 1.0
 
-Release 1.0 is the commit tagged `v1.0`; its flow is that of commit 3fb9c84,
+Release 1.0 is commit 6a42c89 (tag `v1.0`); its flow is that of commit 3fb9c84,
 from which T13 and TN7 were built, and it adds these runs' records.
 `signoff run --release` passed at every level of both revisions:
 `SIGNOFF PASS rme_part` and `SIGNOFF PASS rme_part_narrow` (29 passed,
