@@ -2,6 +2,8 @@
 # included by the root Makefile. 'make signoff' takes hours.
 
 SIGNOFF_CORES ?= 8
+# --record writes each level's figures to runs/signoff.csv
+SIGNOFF_FLAGS ?=
 STATUS = build/status
 PART_FINAL = $(PART_HOME)/results/asap7/rme_part/base
 TOP_FINAL = $(TOP_HOME)/results/asap7/rme_top/base
@@ -32,12 +34,12 @@ signoff: signoff-part signoff-top signoff-part-narrow signoff-top-narrow compare
 # that folder, and the narrowed top waits only for the base's placement,
 # whose pins it keeps.
 signoff-part: part-abstract
-	$(call record,signoff_rme_part,signoff run signoff/rme_part.toml -j $(SIGNOFF_CORES))
+	$(call record,signoff_rme_part,signoff run signoff/rme_part.toml -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS))
 
 # The narrowed revision's partition, in its own folder
 signoff-part-narrow:
 	$(call record,build_rme_part_narrow,$(MAKE) --no-print-directory part-abstract REVISION=narrow)
-	$(call record,signoff_rme_part_narrow,signoff run signoff/rme_part_narrow.toml --out build/signoff/rme_part_narrow -j $(SIGNOFF_CORES))
+	$(call record,signoff_rme_part_narrow,signoff run signoff/rme_part_narrow.toml --out build/signoff/rme_part_narrow -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS))
 
 # The base top's placement, once the partition's views are written
 top-place-base: signoff-part
@@ -45,12 +47,12 @@ top-place-base: signoff-part
 
 signoff-top: top-place-base
 	$(call record,build_rme_top,$(MAKE) --no-print-directory top-final)
-	$(call record,signoff_rme_top,signoff run signoff/rme_top.toml -j $(SIGNOFF_CORES))
+	$(call record,signoff_rme_top,signoff run signoff/rme_top.toml -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS))
 
 # The narrowed top, on the narrowed partition, with the base's pins
 signoff-top-narrow: signoff-part-narrow top-place-base
 	$(call record,build_rme_top_narrow,$(MAKE) --no-print-directory top-final REVISION=narrow)
-	$(call record,signoff_rme_top_narrow,signoff run signoff/rme_top_narrow.toml --out build/signoff/rme_top_narrow -j $(SIGNOFF_CORES))
+	$(call record,signoff_rme_top_narrow,signoff run signoff/rme_top_narrow.toml --out build/signoff/rme_top_narrow -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS))
 
 # The narrowed top's pins against the base's
 compare-pins-both: signoff-top signoff-top-narrow

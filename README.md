@@ -137,7 +137,7 @@ to GDS, runs the command at each level and the own scripts on each
 revision, and writes the hand-off views (`make handoff`: GDS, LEF, Liberty
 at three corners, netlist, SPEF at three corners, SDC by mode and the pin
 table, for each level and revision). It takes hours and runs outside CI.
-`make -j3 signoff` builds the two partitions side by side and then the two
+`make -j3 signoff` (with `SIGNOFF_FLAGS=--record` to write each level's figures to `runs/signoff.csv`) builds the two partitions side by side and then the two
 tops; each step that runs the flow waits for the one before it in its own
 folder. Other targets: `make part-place`,
 `make top-place`, `make part-timing`,
