@@ -10,6 +10,7 @@ NUM_CORES ?= 4
 REVISION ?= base
 ifeq ($(REVISION),narrow)
 PART_HOME ?= build/rme_part_narrow
+CHECK_HOME ?= build/ownsim_narrow
 PART_REVISION = REVISION=narrow
 else ifeq ($(REVISION),base)
 unexport REVISION
@@ -24,7 +25,9 @@ OPENROAD ?= openroad -no_init -no_splash -threads $(NUM_CORES) -exit
 # overwrites a DONT_USE_CELLS from the design's configuration.
 DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_*
 
-PART_FLOW = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+# The flow's Makefile writes some results beside others, with no rule of
+# their own, and a parallel make then stops on them: it runs serially.
+PART_FLOW = $(MAKE) -j1 --no-print-directory -f $(FLOW_HOME)/Makefile \
 	DESIGN_CONFIG=flow/rme_part/config.mk \
 	WORK_HOME=$(PART_HOME) \
 	NUM_CORES=$(NUM_CORES) \

@@ -46,7 +46,7 @@ TOP_EQUALIZE ?= 1
 endif
 TOP_EQUALIZE ?= 0
 
-TOP_FLOW = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+TOP_FLOW = $(MAKE) -j1 --no-print-directory -f $(FLOW_HOME)/Makefile \
 	DESIGN_CONFIG=flow/rme_top/config.mk \
 	WORK_HOME=$(TOP_HOME) \
 	NUM_CORES=$(TOP_CORES) \
