@@ -53,7 +53,7 @@ proc port_register_pins {clock} {
     }
   }
   set clocked {}
-  foreach pin [lsort -unique $pins] {
+  foreach pin [unique_pins $pins] {
     if {[clock_arrival_at $pin $clock $::clock_corner] ne ""} {
       lappend clocked $pin
     }

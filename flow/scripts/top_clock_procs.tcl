@@ -174,3 +174,12 @@ proc bridge_offset {pins corner} {
   return [expr {[dict get $sums cfg_clk] / [dict get $counts cfg_clk] \
     - [dict get $sums clk] / [dict get $counts clk]}]
 }
+
+# Pins once each, in name order
+# A sort of the pin handles themselves goes by their addresses, which change
+# from run to run, and the branch steps then took their leaves in another
+# order each time: a clean rebuild of T13's placement balanced other leaves.
+proc unique_pins {pins} {
+  set keyed [lmap pin $pins { list [get_full_name $pin] $pin }]
+  return [lmap entry [lsort -unique -index 0 $keyed] { lindex $entry 1 }]
+}

@@ -43,7 +43,7 @@ foreach path [find_timing_paths -to [get_ports {res_* ev_*}] -path_delay max -gr
     lappend port_registers {*}[get_pins -of_objects $inst -filter "is_clock==1"]
   }
 }
-set port_registers [lsort -unique $port_registers]
+set port_registers [lmap entry [lsort -unique -index 0 [lmap pin $port_registers { list [get_full_name $pin] $pin }]] { lindex $entry 1 }]
 set worst 0
 foreach pin $port_registers {
   set offset [expr {[get_property $pin arrival_max_rise] - $clk_mean}]

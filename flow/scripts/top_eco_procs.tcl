@@ -59,7 +59,7 @@ proc register_clock_pins {} {
       lappend pins {*}[get_pins -of_objects $inst -filter "is_clock==1"]
     }
   }
-  return [lsort -unique $pins]
+  return [unique_pins $pins]
 }
 
 proc register_offsets {} {
