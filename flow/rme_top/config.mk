@@ -149,7 +149,7 @@ export HOLD_DELAY_CELLS = */HB*_ASAP7_75t_*
 
 # Routing
 # M8 and M9 carry power only. The technology LEF has no antenna rules.
-export PRE_GLOBAL_ROUTE_TCL = flow/scripts/top_align_partitions.tcl
+export PRE_GLOBAL_ROUTE_TCL = flow/scripts/top_pre_grt.tcl
 # Hold paths still short after the stage's repair get delay cells on the
 # global route's parasitics (flow/scripts/top_grt_hold.tcl).
 export POST_GLOBAL_ROUTE_TCL = flow/scripts/top_grt_hold.tcl

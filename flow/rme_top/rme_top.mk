@@ -119,7 +119,7 @@ $(TOP_RESULTS)/4_cts.odb: $(TOP_RESULTS)/3_place.odb $(TOP_CTS_HOOKS) \
 # Routing, then the post-route ECO
 # The router's database is 5_3_fillcell.odb. Its copy 5_route.odb goes, since
 # the ECO writes the finish stage's input under that name.
-$(TOP_RESULTS)/5_3_fillcell.odb: $(TOP_RESULTS)/4_cts.odb flow/scripts/top_align_partitions.tcl \
+$(TOP_RESULTS)/5_3_fillcell.odb: $(TOP_RESULTS)/4_cts.odb flow/scripts/top_pre_grt.tcl flow/scripts/top_align_partitions.tcl \
 		flow/scripts/top_grt_hold.tcl flow/scripts/top_grt_bridge.tcl flow/scripts/top_hold_cells.tcl \
 		flow/scripts/top_clock_procs.tcl
 	$(TOP_LATE_FLOW) NUM_CORES=$(TOP_ROUTE_CORES) do-route
