@@ -126,11 +126,14 @@ IR_TOP_REPORT ?= $(SIGNOFF_TOP)/report.json
 ir-sum:
 	IR_PART_REPORT=$(IR_PART_REPORT) IR_TOP_REPORT=$(IR_TOP_REPORT) tclsh scripts/ir_sum.tcl
 
-# The sum has to fail with the partition's VDD drop raised to 2.9%.
+# The sum has to fail with the partition's VDD drop raised to 2.9%, on that
+# rail's sum: a top report that can't be read fails it too (run S1).
 ir-sum-fault:
 	mkdir -p $(HIER_HOME)
 	sed 's/"text": "[0-9.]* % (at most 1)/"text": "2.9 % (at most 1)/' $(IR_PART_REPORT) >$(HIER_HOME)/part_report_raised.json
-	! IR_PART_REPORT=$(HIER_HOME)/part_report_raised.json IR_TOP_REPORT=$(IR_TOP_REPORT) tclsh scripts/ir_sum.tcl
+	IR_PART_REPORT=$(HIER_HOME)/part_report_raised.json IR_TOP_REPORT=$(IR_TOP_REPORT) tclsh scripts/ir_sum.tcl \
+		>$(HIER_HOME)/ir_sum_fault.log; status=$$?; cat $(HIER_HOME)/ir_sum_fault.log; test $$status -eq 1
+	grep -q '^ir_sum VDD partition 2.900 % .* FAIL$$' $(HIER_HOME)/ir_sum_fault.log
 
 # Static drop of one level at the requirements' macro powers, an estimate.
 # Its calibration at sign-off's powers must come within 15% of sign-off's
