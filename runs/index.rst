@@ -289,3 +289,15 @@ estimates.
      - 0
      - 2,247 / 2,171
      - `T13, TN7 <t13-tn7-tops.rst>`_
+   * - S1
+     - all four levels
+     - one ``make -j3 signoff`` from a clean checkout: both partitions
+       signed off (as P5 and PN1); both tops stopped at global route
+       (GRT-0183 on a gated ``cfg_clk`` root net)
+     - partitions +13.2 / +21.5; tops after the tree step -40.0 / +5.5
+     - partitions 0 / 0; tops not routed
+     - partitions +12.7 / +6.0; tops after the tree step -36.5 / -26.8
+     - tops not routed
+     - partitions 0; tops not routed
+     - partitions as P5 and PN1
+     - `S1 <s1-make-signoff.rst>`_

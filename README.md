@@ -13,14 +13,26 @@ it was.
 
 ![Routed base top, run T13: west column, spine along the north edge, four partitions](runs/images/t13_rme_top_final_all.png)
 
-Both revisions are **signed off** at both levels by the installed `signoff`
-command: `SIGNOFF PASS rme_part` (run P5), `SIGNOFF PASS rme_top` (run
+The design is **not signed off** as a whole, since no single `make
+signoff` run has yet passed at every level and the own level skew script
+misses (below). Each level of both revisions has passed the installed
+`signoff` command: `SIGNOFF PASS rme_part` (run P5), `SIGNOFF PASS rme_top` (run
 T13), `SIGNOFF PASS rme_part_narrow` (run PN1) and `SIGNOFF PASS
 rme_top_narrow` (run TN7), 29 checks each. The partitions were rebuilt from
 committed files into an empty build folder in runs T12 and TN6 and came
 out with P5's and PN1's figures; the two tops of T13 and TN7 were run again
 from the tree step with the flow of commit 3fb9c84 (`runs/t13-tn7-tops.rst`).
-The table's figures come from these runs. Among the own scripts, every one
+The table's figures come from these runs. One `make signoff` from a clean
+checkout (run S1, commit 96d30fe, `runs/s1-make-signoff.rst`) rebuilt both
+partitions exactly as P5 and PN1 and signed them off, and stopped at both
+tops' global route (GRT-0183 on a gated `cfg_clk` root net). It also showed
+that T13 and TN7 rested on one draw of the order in which the tree step
+took its port registers, since that order followed the pin handles'
+addresses. The flow now takes them by name, and the global route stage
+takes the tree's non-default rules off, which cleared GRT-0183 on scratch
+copies of S1's tree steps. The tops have not been routed with this flow, so
+the tops' figures below come from an earlier flow (commit 3fb9c84) and
+cannot be rebuilt exactly from the current one. Among the own scripts, every one
 passes on both revisions but the level skew check, which finds one port
 register per top more than 30 ps from the register mean at SS (the
 sign-off port skew limit of 41.7 ps passes). Open items stand in
@@ -65,7 +77,7 @@ the hand-off views of both revisions (`make handoff`, into
 `build/handoff/base` and `build/handoff/narrow`; the tops' views written
 again on T13 and TN7, the partitions' on P5 and PN1).
 
-Open, all in `signoff/pending`:
+Open (the first item stands in `signoff/pending`):
 
 * Level skew (`level_clock_skew`, own script): every partition copy and
   both `cfg_clk` bridges pass at both tops. Open: one port register per top at SS, base
@@ -78,9 +90,17 @@ Open, all in `signoff/pending`:
   (T8, TN2), the complete port register list (T11, TN5), flavour steps in
   the ECO (T12, TN6), and port register leaves judged on both corners
   (T13, TN7).
-* `make signoff` has not been run as one command from a clean checkout; its
-  steps were run side by side (T12, TN6 from an empty build folder; T13 and
-  TN7 from the tree step).
+* One `make signoff` from a clean checkout (S1) signed off both partitions
+  and stopped at both tops' global route with GRT-0183; the fix (no
+  non-default rules on the clock nets) has been tried at global route only.
+  With the port registers now in name order, S1's base tree step left the
+  partition copies 29 to 32 ps before the `clk` mean and the `cfg_clk`
+  bridge -80 ps at global route (T13: 12 to 15 ps, -31 ps), so level skew
+  is at risk in the next run.
+* The `-fault` twins of flat timing, level skew, view agreement, scan paths
+  and the floorplan and supply checks accept any failure, not only the one
+  that their damaged input should cause (`make ir-sum-fault` did the same
+  and now checks its failing line).
 
 ### Surviving mutants
 
@@ -112,7 +132,8 @@ and cause, and not a sign-off check: the own level skew script's port
 register limit of 30 ps at SS, missed by one register per top (+34.5 ps in
 the base, +41.9 ps in the narrowed top, where sign-off's port skew limits
 of 41.7 and 83.3 ps pass), after five attempts listed in `signoff/pending`.
-`make signoff` has not been run as one command from a clean checkout.
+`make signoff` had not been run as one command from a clean checkout at
+the release; run S1, after it, is described above.
 
 ## Tools
 
