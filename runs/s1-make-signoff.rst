@@ -4,7 +4,7 @@ S1: one ``make signoff`` from a clean checkout, stopped at both tops' global rou
 ``make -j3 signoff SIGNOFF_FLAGS=--record`` was run once in a fresh clone of
 commit 96d30fe, with ``build/`` a link to an empty folder (partitions on four
 threads, tops on eight for the tree step, eight and six for routing,
-``signoff run -j 8``). It started at 08:32 and ended at 10:55. Both
+``signoff run -j 8``). It started at 08:32 and ended at 10:44. Both
 partitions were rebuilt and signed off, both tops were placed and built
 their trees, and both tops' global route stage then stopped with GRT-0183.
 Every later step ran and failed for want of the routed tops, so the design
@@ -23,8 +23,10 @@ tool's lines::
     SIGNOFF PASS rme_part: 27 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults, record
     SIGNOFF PASS rme_part_narrow: 27 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults, record
 
-The figures that ``--record`` wrote were the same as those in
-``runs/signoff.csv``, which is unchanged.
+The partitions' figures that ``--record`` wrote were the same as those in
+``runs/signoff.csv``. The tops' failed sign-off runs took the tops' rows
+out of the clone's copy of that file; the committed file keeps those of
+T13 and TN7.
 
 The partitions' layouts are those of P5 and PN1, whose pictures stand in
 their records; no top was routed, so this record has no picture of its own.
