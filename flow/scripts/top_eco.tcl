@@ -27,6 +27,8 @@
 # * the clock stages of a partition copy or of the cfg_clk bridge that lies
 #   more than TOP_ECO_LEVEL_SKEW ps from the clk mean at SS or FF take the
 #   flavour that moves it back;
+# * an input register that still misses hold gets its leaf's own clock
+#   stages a faster flavour while its hold rises and setup keeps;
 # * the driver of a net with a pin over its slew limit takes a faster
 #   flavour while the pin's slew falls and setup and hold keep.
 #
@@ -74,6 +76,7 @@ set macro_swaps [macro_hold_by_clock_flavour $::env(TOP_ECO_HOLD_MARGIN) $::env(
 set leaf_swaps [setup_by_clock_flavour $::env(TOP_ECO_HOLD_MARGIN) 8]
 set port_swaps [port_skew_by_flavour $::env(TOP_ECO_PORT_SHARE) $::env(TOP_ECO_HOLD_MARGIN) 12]
 set level_swaps [level_skew_by_flavour $::env(TOP_ECO_LEVEL_SKEW) $::env(TOP_ECO_SETUP_MARGIN) $::env(TOP_ECO_HOLD_MARGIN)]
+set input_swaps [input_hold_by_clock_flavour $::env(TOP_ECO_HOLD_MARGIN) $::env(TOP_ECO_SETUP_MARGIN)]
 # The hold steps may take setup down to zero (run TN7: +8.5 to +0.2 ps in
 # this stage's reading, which has read 3 to 4 ps above sign-off's), so
 # setup gets a second pass on what they left.
@@ -100,7 +103,7 @@ if {[bterm_boxes] ne $bterms_before} {
 if {[macro_places] ne $macros_before} {
   utl::error FLW 938 "ECO moved a macro or partition"
 }
-report_state "after $setup_swaps setup, $hold_swaps hold, $macro_swaps SRAM clock, $leaf_swaps leaf, $port_swaps port leaf, $level_swaps level and $slew_swaps slew flavour swaps"
+report_state "after $setup_swaps setup, $hold_swaps hold, $macro_swaps SRAM clock, $leaf_swaps leaf, $port_swaps port leaf, $level_swaps level, $input_swaps input leaf and $slew_swaps slew flavour swaps"
 
 write_db $::env(RESULTS_DIR)/5_route.odb
 puts "ECO: wrote 5_route.odb for the finish stage"

@@ -628,6 +628,7 @@ proc level_skew_by_flavour {limit setup_margin hold_margin} {
     regexp {(\d+)$} $name -> index
     set stages {}
     foreach stage [list clk_partition_$index clk_partition_${index}_delay clk_partition_${index}_delay_more \
+        clk_partition_${index}_delay_2 clk_partition_${index}_delay_3 \
         [expr {$index < 2 ? "clk_partition_west" : "clk_partition_east"}]] {
       if {[$block findInst $stage] ne "NULL"} {
         lappend stages [get_cells $stage]
@@ -829,5 +830,98 @@ proc macro_hold_by_clock_flavour {hold_margin setup_margin} {
     puts [format "ECO macro hold: %s at %.1f ps" $name [macro_hold_slack $macro]]
   }
   puts "ECO macro hold: $swaps flavour swaps on SRAM clock stages"
+  return $swaps
+}
+
+# Input hold by the capture clock's flavour
+# An input goes from its pin to its register through buffers and the delay
+# cells of the tree and global route steps. Once those are all of the
+# slowest flavour, a register that the routed tree clocks late at FF can
+# still miss input hold with setup to spare at SS: in a continuation of run
+# S1's tree-step database with the current flow, lk_field_q[6] missed hold
+# at FF by 5.6 ps at sign-off, with its five data cells in R flavour and
+# 37.4 ps of setup at SS. Its leaf buffer, then each delay stage in front
+# of the leaf that feeds nothing else, takes a faster flavour, one step at
+# a time, while the register's hold slack rises. A step stands only where
+# the design's setup slack stays above the lesser of its value before and
+# setup_margin, and its hold WNS and TNS do not fall. Stages above a branch
+# point also clock other leaves and are left alone.
+proc leaf_clock_stages {clock_pin} {
+  set stages {}
+  set iterm [sta::sta_to_db_pin $clock_pin]
+  set first 1
+  while {1} {
+    set net [$iterm getNet]
+    set driver [net_driver $net]
+    if {$driver eq "" || [$driver findITerm A] eq "NULL"} break
+    if {!$first} {
+      set loads 0
+      foreach other [$net getITerms] {
+        if {[$other isInputSignal]} {
+          incr loads
+        }
+      }
+      if {$loads != 1} break
+    }
+    lappend stages [get_cells [$driver getName]]
+    set iterm [$driver findITerm A]
+    set first 0
+  }
+  return $stages
+}
+
+proc input_hold_by_clock_flavour {hold_margin setup_margin} {
+  set swaps 0
+  set inputs [lmap port [all_inputs -no_clocks] {
+    if {[get_full_name $port] in {scan_en test_mode rst_n cfg_rst_n}} continue
+    set port
+  }]
+  # Path objects do not survive a cell swap, so the endpoints are read out
+  # first, by name.
+  set names {}
+  foreach path [find_timing_paths -from $inputs -path_delay min -group_path_count 1000 \
+      -endpoint_path_count 1 -slack_max $hold_margin] {
+    set end [get_property $path endpoint]
+    if {[get_ports -quiet [get_full_name $end]] ne ""} continue
+    if {![is_register [get_cells -of_objects $end]]} continue
+    set name [get_full_name $end]
+    if {$name ni $names} {
+      lappend names $name
+    }
+  }
+  foreach name $names {
+    set end [get_pins $name]
+    set clock_pin [get_pins -of_objects [get_cells -of_objects $end] -filter "is_clock==1"]
+    foreach stage [leaf_clock_stages $clock_pin] {
+      while {1} {
+        set slack [endpoint_slack $end min]
+        if {$slack >= $hold_margin} break
+        set setup_before [worst_slack max]
+        set hold_before [worst_slack min]
+        set tns_before [total_slack min]
+        set old [swap_flavour $stage -1]
+        if {$old eq ""} break
+        set new_slack [endpoint_slack $end min]
+        set setup [worst_slack max]
+        set hold [worst_slack min]
+        set tns [total_slack min]
+        if {$new_slack <= $slack || $setup < min($setup_before, $setup_margin) || $hold < $hold_before ||
+            $tns < $tns_before - 0.5} {
+          puts [format "ECO input hold: %s %s to %s not kept: %s %.1f to %.1f ps, setup %.1f to %.1f ps, hold %.1f to %.1f ps, TNS %.1f to %.1f ps" \
+            [get_full_name $stage] $old [get_property $stage ref_name] $name $slack $new_slack \
+            $setup_before $setup $hold_before $hold $tns_before $tns]
+          restore_master $stage $old
+          break
+        }
+        puts [format "ECO input hold: %s %s to %s, %s %.1f to %.1f ps, setup %.1f to %.1f ps, hold %.1f to %.1f ps" \
+          [get_full_name $stage] $old [get_property $stage ref_name] $name $slack $new_slack \
+          $setup_before $setup $hold_before $hold]
+        incr swaps
+      }
+      if {[endpoint_slack $end min] >= $hold_margin} break
+    }
+    puts [format "ECO input hold: %s at %.1f ps" $name [endpoint_slack $end min]]
+  }
+  puts "ECO input hold: $swaps flavour swaps on input registers' leaves"
   return $swaps
 }
