@@ -186,14 +186,17 @@ while {[tcl::mathfunc::max {*}[partition_offsets $partition_pins $insertion]] > 
 }
 puts [format "Register tree: %d delay stages, partitions %s ps from their target before sizing" $stages \
   [join [lmap offset [partition_offsets $partition_pins $insertion] { format %+.1f $offset }] " "]]
-# Each copy then takes its own delay: up to two BUFx2 stages in front of its
+# Each copy then takes its own delay: up to four BUFx2 stages in front of its
 # last buffer, and the last buffer's size, chosen together. The pairs share
 # a branch buffer, so a choice moves the twin by up to 14 ps, and the choice
-# is made twice over all four.
+# is made twice over all four. Two stages were the most once; run again
+# after the port register branches, the base copies then stayed 8 and 23 ps
+# early at the end of that choice (scratch run C2, stopped there).
+set ::partition_stage_names {delay delay_more delay_2 delay_3}
 proc set_partition_stages {last count} {
   set block [ord::get_db_block]
   set input [$last findITerm A]
-  foreach name {delay_more delay} {
+  foreach name [lreverse $::partition_stage_names] {
     set stage [$block findInst [$last getName]_$name]
     if {$stage eq "NULL"} {
       continue
@@ -204,41 +207,49 @@ proc set_partition_stages {last count} {
     odb::dbNet_destroy $stage_net
   }
   lassign [iterm_centre $input] x y
-  foreach name [lrange {delay delay_more} 0 [expr {$count - 1}]] {
+  foreach name [lrange $::partition_stage_names 0 [expr {$count - 1}]] {
     set stage [add_clock_buffer [$last getName]_$name BUFx2_ASAP7_75t_L [$input getNet] $x [expr {$y + 0.27}]]
     $input connect [[$stage findITerm Y] getNet]
   }
   estimate_parasitics -placement
 }
-foreach pass {0 1} {
-  foreach last $last_buffers pin $partition_pins {
-    set best ""
-    foreach count {0 1 2} {
-      set_partition_stages $last $count
-      foreach candidate $candidates {
-        $last swapMaster [[ord::get_db] findMaster $candidate]
-        set error [lindex [partition_offsets [list $pin] $insertion] 0]
-        if {$best eq "" || abs($error) < abs([lindex $best 2])} {
-          set best [list $count $candidate $error]
+# The port register branches (flow/scripts/top_clock_ports.tcl) move the
+# register tree's mean after this, so the post-CTS hook runs the choice
+# again once they are in: in run S1 they had left the copies 29 to 32 ps
+# before the mean at the end of the tree step.
+proc balance_partition_copies {last_buffers partition_pins insertion candidates} {
+  foreach pass {0 1} {
+    foreach last $last_buffers pin $partition_pins {
+      set best ""
+      for {set count 0} {$count <= [llength $::partition_stage_names]} {incr count} {
+        set_partition_stages $last $count
+        foreach candidate $candidates {
+          $last swapMaster [[ord::get_db] findMaster $candidate]
+          set error [lindex [partition_offsets [list $pin] $insertion] 0]
+          if {$best eq "" || abs($error) < abs([lindex $best 2])} {
+            set best [list $count $candidate $error]
+          }
         }
       }
-    }
-    lassign $best count candidate
-    set_partition_stages $last $count
-    $last swapMaster [[ord::get_db] findMaster $candidate]
-  }
-}
-foreach last $last_buffers pin $partition_pins {
-  set stages 0
-  foreach name {delay delay_more} {
-    if {[[ord::get_db_block] findInst [$last getName]_$name] ne "NULL"} {
-      incr stages
+      lassign $best count candidate
+      set_partition_stages $last $count
+      $last swapMaster [[ord::get_db] findMaster $candidate]
     }
   }
-  puts [format "Partition clock %s: %s after %d delay stages, %+.1f ps from its target" \
-    [[$pin getInst] getName] [[$last getMaster] getName] $stages \
-    [lindex [partition_offsets [list $pin] $insertion] 0]]
+  foreach last $last_buffers pin $partition_pins {
+    set stages 0
+    foreach name $::partition_stage_names {
+      if {[[ord::get_db_block] findInst [$last getName]_$name] ne "NULL"} {
+        incr stages
+      }
+    }
+    puts [format "Partition clock %s: %s after %d delay stages, %+.1f ps from its target" \
+      [[$pin getInst] getName] [[$last getMaster] getName] $stages \
+      [lindex [partition_offsets [list $pin] $insertion] 0]]
+  }
 }
+set ::partition_copy_balance [list $last_buffers $partition_pins $insertion $candidates]
+balance_partition_copies {*}$::partition_copy_balance
 
 # SRAM clock trunk
 # The action SRAM and the counter files are clocked ahead of the registers,

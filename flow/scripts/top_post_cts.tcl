@@ -23,6 +23,10 @@ estimate_parasitics -placement
 source flow/scripts/top_clock_ports.tcl
 detailed_placement
 estimate_parasitics -placement
+# The partition copies again, on the mean that the port branches left
+balance_partition_copies {*}$::partition_copy_balance
+detailed_placement
+estimate_parasitics -placement
 set ::clock_tree_built 1
 source $::env(FLOW_SDC_FILE)
 foreach {name pin} [array get ::clock_arrival::chosen] {
