@@ -301,3 +301,36 @@ estimates.
      - partitions 0; tops not routed
      - partitions as P5 and PN1
      - `S1 <s1-make-signoff.rst>`_
+   * - C1
+     - both tops
+     - scratch: S1's tree steps routed with the flow of 52d1bb6, ECO,
+       sign-off (base FAIL on hold at FF, narrowed PASS)
+     - +11.1 / +4.9
+     - 0 / 0
+     - -5.6 (FF) / +7.3
+     - 0 / 0
+     - 0 / 0
+     - 2,281 / 2,141
+     - `C1 to C3 <c1-c3-scratch-tops.rst>`_
+   * - C2
+     - ``rme_top``
+     - scratch: C1's router database with the ECO's input hold step,
+       sign-off PASS
+     - +9.0
+     - 0
+     - +0.9 (FF)
+     - 0
+     - 0
+     - 2,281
+     - `C1 to C3 <c1-c3-scratch-tops.rst>`_
+   * - C3
+     - both tops
+     - scratch: S1's placements with the flow of af5f8c1 (copies balanced
+       again after the port branches), sign-off PASS at both
+     - +10.3 / +2.6
+     - 0 / 0
+     - +3.0 / +7.4 (FF)
+     - 0 / 0
+     - 0 / 0
+     - 2,275 / 2,134
+     - `C1 to C3 <c1-c3-scratch-tops.rst>`_

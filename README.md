@@ -11,54 +11,55 @@ are two revisions: the base, and a narrowed one that gives the east
 neighbour a strip of 7% of the base's width and keeps every other pin where
 it was.
 
-![Routed base top, run T13: west column, spine along the north edge, four partitions](runs/images/t13_rme_top_final_all.png)
+![Routed base top, scratch run C3: west column, spine along the north edge, four partitions](runs/images/c3_rme_top_final_all.png)
 
-The design is **not signed off** as a whole, since no single `make
-signoff` run has yet passed at every level and the own level skew script
-misses (below). Each level of both revisions has passed the installed
-`signoff` command: `SIGNOFF PASS rme_part` (run P5), `SIGNOFF PASS rme_top` (run
-T13), `SIGNOFF PASS rme_part_narrow` (run PN1) and `SIGNOFF PASS
-rme_top_narrow` (run TN7), 29 checks each. The partitions were rebuilt from
-committed files into an empty build folder in runs T12 and TN6 and came
-out with P5's and PN1's figures; the two tops of T13 and TN7 were run again
-from the tree step with the flow of commit 3fb9c84 (`runs/t13-tn7-tops.rst`).
-The table's figures come from these runs. One `make signoff` from a clean
-checkout (run S1, commit 96d30fe, `runs/s1-make-signoff.rst`) rebuilt both
-partitions exactly as P5 and PN1 and signed them off, and stopped at both
-tops' global route (GRT-0183 on a gated `cfg_clk` root net). It also showed
-that T13 and TN7 rested on one draw of the order in which the tree step
-took its port registers, since that order followed the pin handles'
-addresses. The flow now takes them by name, and the global route stage
-takes the tree's non-default rules off, which cleared GRT-0183 on scratch
-copies of S1's tree steps. The tops have not been routed with this flow, so
-the tops' figures below come from an earlier flow (commit 3fb9c84) and
-cannot be rebuilt exactly from the current one. Among the own scripts, every one
-passes on both revisions but the level skew check, which finds one port
-register per top more than 30 ps from the register mean at SS (the
-sign-off port skew limit of 41.7 ps passes). Open items stand in
-`signoff/pending` with their figures and causes.
+The design is **not signed off** as a whole: no single `make signoff` run
+from a clean checkout has yet passed at every level, and two own scripts
+miss (below). Each level of both revisions has passed the installed
+`signoff` command, 29 checks each: `SIGNOFF PASS rme_part` (run P5) and
+`SIGNOFF PASS rme_part_narrow` (run PN1), rebuilt exactly by the one `make
+signoff` from a clean checkout so far (run S1, commit 96d30fe), and
+`SIGNOFF PASS rme_top` and `SIGNOFF PASS rme_top_narrow` with the current
+flow (commit af5f8c1) in scratch run C3, which took S1's placements through
+the tree step, routing, the ECO and sign-off on a scratch copy
+(`runs/c1-c3-scratch-tops.rst`). The tops' figures below come from C3 where
+they name it; the others still come from runs T13 and TN7 (flow of commit
+3fb9c84), whose port registers were taken in an order that can not be
+repeated. S1 stopped at the tops' global route (GRT-0183); that fault and
+two later ones are fixed: the global route stage takes the tree's
+non-default rules off (scratch run C1 then routed both tops with 0
+violations, and the base top failed input hold at FF by 5.6 ps), the ECO
+gives an input register that still misses hold its leaf's own clock
+stages a faster flavour (C2), and the tree step balances the partition
+copies again after the port register branches (C3). Among the own scripts,
+level skew passes on the base and misses one port register of the narrowed
+top, and flat timing misses on the `lk_field` inputs of both tops, where
+the partitions' flops move the register mean that flat timing measures the
+input budgets from. Open items stand in `signoff/pending` with their figures
+and causes.
 
 ## Targets and measured results
 
 | Target | Specification | Base | Narrowed |
 |---|---|---|---|
-| Setup at SS, after routing | slack at every corner | partition +13.2 ps (P5); top +7.9 ps (T13) | partition +21.5 ps (PN1); top +6.8 ps (TN7) |
-| Hold | slack at every corner | partition +12.7 ps (P5); top +7.3 ps at FF, +17.3 ps at TT, +23.0 ps at SS (T13) | partition +6.0 ps (PN1); top +6.9 ps at FF, +14.9 ps at TT, +15.6 ps at SS (TN7) |
+| Setup at SS, after routing | slack at every corner | partition +13.2 ps (P5); top +10.3 ps (C3) | partition +21.5 ps (PN1); top +2.6 ps (C3) |
+| Hold | slack at every corner | partition +12.7 ps (P5); top +3.0 ps at FF, +18.3 ps at SS (C3) | partition +6.0 ps (PN1); top +7.4 ps at FF, +23.4 ps at SS (C3) |
 | Lookup rate | at least 1.19 G/s | 1.1905 G/s (bench `test=workload`) | same RTL |
 | Key to result | at most 20 cycles, constant | 17 (bench) | same RTL |
-| Port skew (sign-off, 5% of the period) | 41.7 ps `clk`, 83.3 ps `cfg_clk` | 34.5 ps and 28.9 ps, pass (T13) | 24.2 ps and 41.9 ps, pass (TN7) |
-| Flops of both levels within 30 ps at SS and FF | own script `make level-skew` | copies within 20.4 ps, `cfg_clk` bridge +22.8 ps at SS and -15.3 ps at FF, pass; port register `u_events.ev_data[30]` +34.5 ps at SS, fails (T13) | copies within 16.3 ps, `cfg_clk` bridge +12.2 ps at SS and -18.0 ps at FF, pass; port register `u_cfg.g_word[0].inject_word[0]` (`cfg_clk`) +41.9 ps at SS, fails (TN7) |
-| Partition views against flat timing | own script `make view-agreement`, 8 ps | SS hold 4.88 ps, setup 3.81 ps, pass (T13) | SS hold 5.71 ps, setup 3.55 ps, pass (TN7) |
+| Port skew (sign-off, 5% of the period) | 41.7 ps `clk`, 83.3 ps `cfg_clk` | 31.0 ps and 25.5 ps, pass (C3) | 32.2 ps and 35.2 ps, pass (C3) |
+| Flops of both levels within 30 ps at SS and FF | own script `make level-skew` | copies within 17.0 ps, `cfg_clk` bridge +13.3 ps at SS and -16.4 ps at FF, port registers within 29.5 ps, pass (C3) | copies within 20.7 ps, `cfg_clk` bridge +9.6 ps at SS and -9.0 ps at FF, pass; port register `u_cfg.g_word[0].inject_word[17]` (`cfg_clk`) +35.2 ps at SS, fails (C3) |
+| Flat timing, both modes at SS and FF | own script `make flat-timing` | func and shift FF hold -10.6 ps on 45 `lk_field` inputs, fails; the rest passes (C3) | func SS setup -4.1 ps on 9 `lk_field` inputs, fails; the rest passes (C3) |
+| Partition views against flat timing | own script `make view-agreement`, 8 ps | SS hold 5.47 ps, setup 2.40 ps, pass (C3) | SS hold 4.43 ps, setup 3.84 ps, pass (C3) |
 | Static IR drop | 1.0% partition, 2.0% top, 3% summed | partition 0.61%, 0.50%; top 1.49% VDD, 1.96% VSS; sum 2.10%, 2.46% (P5, T13) | partition 0.52%, 0.50%; top 1.49%, 1.97%; sum 2.01%, 2.47% (PN1, TN7) |
 | Top drop at the requirements' macro powers | estimate | 0.69% VDD, 0.80% VSS (T13, `make ir-estimate`) | 0.67%, 0.84% (TN7) |
 | Slew (320 ps) | no miss | none, worst 315.1 ps (T13) | none, worst 311.6 ps (TN7) |
-| Clock slew at TT | at most 60 ps | partition 35.2 ps; top 58.6 ps (T13) | partition 39.2 ps; top 53.2 ps (TN7) |
-| DRC, LVS, routing | clean | clean (P5, T13) | clean (PN1, TN7) |
+| Clock slew at TT | at most 60 ps | partition 35.2 ps; top 35.2 ps (C3) | partition 39.2 ps; top 37.9 ps (C3) |
+| DRC, LVS, routing | clean | clean (P5, C3) | clean (PN1, C3) |
 | SLVT share | at most 35% | partition 11.7%, top 10.7% (T13) | partition 11.6%, top 11.6% (TN7) |
 | Outline | about 2.5 to 1; at most 66,929 um2 | 409.05 x 163.62 um | 380.376 x 163.62 um |
 | Channels | at most 12 um | 10.15 um (column to P0), 10.37 um | 10.15 um, 10.04 um |
 | Pins | narrowed keeps west, north, south pins and east order | | `make compare-pins` passes on T13 and TN7: 269 in place, 33 in order |
-| Power, `test=workload` | | partition 30.9 mW, top 174.2 mW with four partitions (T13) | 30.9 mW, 173.9 mW (TN7) |
+| Power, `test=workload` | | partition 30.9 mW, top 174.2 mW with four partitions (C3) | 30.9 mW, 173.8 mW (C3) |
 
 `RULES` stays at 240. The placed partition has about 13,400 cells and the
 placed top about 12,300, so the design comes to about 66,000 placed cells,
@@ -72,31 +73,41 @@ Closed: specification, interface and integration notes for both revisions
 self-checking benches (`tb/`), constraints by level and mode
 (`constraints/`), both levels' flows with our own floorplan, power grid,
 scan, clock, repair and post-route ECO hooks (`flow/`), sign-off of all
-four levels (P5, T13, PN1, TN7), the pin comparison between revisions and
+four levels (P5 and PN1; the tops in T13 and TN7 with the flow of
+3fb9c84, and in scratch run C3 with the current flow), the pin comparison between revisions and
 the hand-off views of both revisions (`make handoff`, into
 `build/handoff/base` and `build/handoff/narrow`; the tops' views written
 again on T13 and TN7, the partitions' on P5 and PN1).
 
-Open (the first item stands in `signoff/pending`):
+Open (the first two items stand in `signoff/pending`):
 
-* Level skew (`level_clock_skew`, own script): every partition copy and
-  both `cfg_clk` bridges pass at both tops. Open: one port register per top at SS, base
-  `u_events.ev_data[30]` (`clk`) at +34.5 ps and narrowed
-  `u_cfg.g_word[0].inject_word[0]` (`cfg_clk`) at +41.9 ps, against 30 ps
-  (T13, TN7); sign-off's port skew limits (41.7 ps for `clk`, 83.3 ps for
-  `cfg_clk`) pass. The narrowed register sits behind its word's clock gate,
-  where the port branch step stops climbing. Attempts: gated
-  registers on their own leaves (T7), per-copy delays and split leaves
-  (T8, TN2), the complete port register list (T11, TN5), flavour steps in
-  the ECO (T12, TN6), and port register leaves judged on both corners
-  (T13, TN7).
-* One `make signoff` from a clean checkout (S1) signed off both partitions
-  and stopped at both tops' global route with GRT-0183; the fix (no
-  non-default rules on the clock nets) has been tried at global route only.
-  With the port registers now in name order, S1's base tree step left the
-  partition copies 29 to 32 ps before the `clk` mean and the `cfg_clk`
-  bridge -80 ps at global route (T13: 12 to 15 ps, -31 ps), so level skew
-  is at risk in the next run.
+* Level skew (`level_clock_skew`, own script): passes on the base top in
+  C3 (copies within 17.0 ps, port registers within 29.5 ps). The narrowed
+  top misses by one port register at SS, `u_cfg.g_word[0].inject_word[17]`
+  (`cfg_clk`) at +35.2 ps against 30 ps (C3; +39.4 ps in C1,
+  `inject_word[0]` at +41.9 ps in TN7); sign-off's port skew limit for
+  `cfg_clk` (83.3 ps) passes. The register sits behind its word's clock
+  gate, behind a BUFx2 of the narrowed revision's branch equalizing step,
+  where the port branch step stops climbing. Attempts: gated registers on
+  their own leaves (T7), per-copy delays and split leaves (T8, TN2), the
+  complete port register list (T11, TN5), flavour steps in the ECO (T12,
+  TN6), and port register leaves judged on both corners (T13, TN7).
+* Flat timing (`flat_timing`, own script): the base top misses hold at FF
+  by 10.6 ps on 45 `lk_field` inputs and the narrowed top setup at SS by
+  4.1 ps on 9 (C3), where sign-off on the partitions' views passes. The
+  constraints time each input from the register nearest the mean clock
+  arrival; flat timing counts the 12,328 partition flops into that mean,
+  and the copies sit 16 to 17 ps before the top's mean at FF in the base
+  and 18 to 21 ps after it at SS in the narrowed west pair, since their
+  trunk scales from SS to FF otherwise than the register tree. Attempts:
+  the ECO's input hold step (C2, base -21.3 to -14.9 ps), the copies
+  balanced again after the port branches (C3, -10.6 ps), and the ECO's
+  level step with a 5 ps limit (C3E, below in the run record).
+* No `make signoff` from a clean checkout has passed. S1 (commit 96d30fe)
+  signed off both partitions and stopped at the tops' global route; a
+  second one (commit 52d1bb6) was stopped in the partitions' routing once
+  C1 had shown its base top would fail hold. The current flow has routed
+  and signed off the tops only on scratch copies of S1's placements (C3).
 * The `-fault` twins of flat timing, level skew, view agreement, scan paths
   and the floorplan and supply checks accept any failure, not only the one
   that their damaged input should cause (`make ir-sum-fault` did the same
