@@ -21,8 +21,9 @@ the same commit repeats them, but that has not been run.
   balanced again after the port register branches and with the ECO of
   fe8d8e5. The narrowed top's tree step ran with at most two copy delay
   stages, the base's with four (below).
-* **C3E**, base top only: C3's router database with the ECO's level step
-  at a 5 ps limit, then the final stage, sign-off and the own scripts.
+* **C3E**: C3's router databases with the ECO's level step at a 5 ps
+  limit (commit of this record's last flow change), then the final stage,
+  sign-off and the own scripts ``make level-skew`` and ``make flat-timing``.
 
 A second ``make -j3 signoff SIGNOFF_FLAGS=--record`` from a clean clone of
 52d1bb6 was started at 14:43 and stopped at 15:34, in the partitions'
@@ -252,12 +253,14 @@ hold at FF, fail there.
 C3E: the ECO's level step at a 5 ps limit
 ------------------------------------------
 
-The copies' own clock stages still had slower flavours, so the ECO was run
-again on C3's base router database with ``TOP_ECO_LEVEL_SKEW`` at 5 ps in
-place of 15 ps. It swapped 9 of them to R; each next step would have put
-the copy 10 to 20 ps after the mean at SS and was left out. The copies then
-read -6.3 to -7.8 ps from the mean by the ECO's measure (worst of SS and
-FF), the bridge -18.9 ps (its stages would have cost setup).
+The copies' own clock stages still had other flavours, so the ECO was run
+again on C3's router databases with ``TOP_ECO_LEVEL_SKEW`` at 5 ps in
+place of 15 ps. On the base it swapped 9 of them to R; each next step would
+have put the copy 10 to 20 ps after the mean at SS and was left out. The
+base copies then read -6.3 to -7.8 ps from the mean by the ECO's measure
+(worst of SS and FF), the bridge -18.9 ps (its stages would have cost
+setup). On the narrowed top it made 8 level swaps, and its copies read
+-7.3 to +3.9 ps. The limit is now 5 ps in ``flow/rme_top/rme_top.mk``.
 
 .. list-table::
    :header-rows: 1
@@ -265,24 +268,45 @@ FF), the bridge -18.9 ps (its stages would have cost setup).
    * - Figure
      - C3 base
      - C3E base
+     - C3 narrowed
+     - C3E narrowed
    * - ``make level-skew``: copies at FF, at SS
      - -16.2 to -17.0 ps, -8.7 to -13.4 ps
      - -10.1 to -11.6 ps, +3.3 to +5.2 ps
+     - -12.0 to +8.2 ps, -6.1 to +20.7 ps
+     - -9.9 to +2.0 ps, +0.6 to +3.4 ps
+   * - ``make level-skew`` verdict
+     - pass
+     - pass
+     - fails (``inject_word[17]`` +35.2 ps)
+     - fails (the same, +35.2 ps)
    * - ``make flat-timing``: FF hold; SS setup
      - -10.6 ps, 45 endpoints; +10.3 ps
      - -6.4 ps, 31 endpoints; +10.0 ps
+     - +6.5 ps; -4.1 ps, 9 endpoints
+     - +0.9 ps; +3.5 ps, pass
+   * - sign-off setup at SS, hold at FF
+     - +10.3 ps, +3.0 ps
+     - +10.3 ps, +3.0 ps
+     - +2.6 ps, +7.4 ps
+     - +2.6 ps, +7.4 ps
    * - sign-off
+     - PASS, 29 checks
+     - PASS, 29 checks
      - PASS, 29 checks
      - PASS, 29 checks
 
 .. code-block:: text
 
    C3E: SIGNOFF PASS rme_top: 29 passed; not applicable: lock, frozen, antenna, rebuilt, faults
-   C3E: flat_timing func FF hold wns -0.0064 ns tns -0.0894 ns failing 31 of 31748 partition 0.0127 top -0.0064 boundary 0.0261 FAIL
+   C3E: flat_timing func FF hold wns -0.0064 ns tns -0.0894 ns failing 31 of 31748 partition 0.0127 top -0.0064 boundary 0.0261 FAIL   (base)
+   C3E: SIGNOFF PASS rme_top_narrow: 29 passed; not applicable: lock, frozen, antenna, rebuilt, faults
+   C3E: flat_timing: PASS   (narrowed, both modes at SS and FF)
 
-Flat hold at FF falls with the copies' FF offset, and the copies' SS
-offset now limits it: the copies can not sit at the top's mean at both
-corners with flavour swaps alone.
+On the narrowed top flat timing now passes. On the base, flat hold at FF
+improves with the copies' FF offset, and their SS offset now limits it:
+the base copies can not sit at the top's mean at both corners with flavour
+swaps alone.
 
 Worst paths and pictures
 ------------------------

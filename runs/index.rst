@@ -334,3 +334,14 @@ estimates.
      - 0 / 0
      - 2,275 / 2,134
      - `C1 to C3 <c1-c3-scratch-tops.rst>`_
+   * - C3E
+     - both tops
+     - scratch: C3's router databases with the ECO's level step at 5 ps,
+       sign-off PASS at both; flat timing passes on the narrowed top
+     - +10.3 / +2.6
+     - 0 / 0
+     - +3.0 / +7.4 (FF)
+     - 0 / 0
+     - 0 / 0
+     - 2,275 / 2,134
+     - `C1 to C3 <c1-c3-scratch-tops.rst>`_

@@ -132,10 +132,17 @@ $(TOP_RESULTS)/5_3_fillcell.odb: $(TOP_RESULTS)/4_cts.odb flow/scripts/top_pre_g
 # hold stands only where the cell keeps TOP_ECO_HOLD_SETUP_GUARD ps of setup.
 # Port registers more than TOP_ECO_PORT_SHARE of their clock's period from
 # the mean clock arrival (sign-off allows 5%) get their leaf's flavour
-# swapped back towards it.
+# swapped back towards it. A partition copy or the cfg_clk bridge more than
+# TOP_ECO_LEVEL_SKEW ps from the clk mean at SS or FF gets its own clock
+# stages' flavours swapped towards it. Flat timing counts the copies' flops
+# into the mean that the input budgets are measured from, so the copies are
+# brought as near the mean as their stages allow: at 15 ps, flat hold at FF
+# missed by 10.6 ps on the base's lk_field inputs and flat setup at SS by
+# 4.1 ps on the narrowed top's (scratch run C3); at 5 ps, -6.4 ps on the
+# base and a pass on the narrowed top, both signed off (run C3E).
 TOP_ECO_CORES ?= $(TOP_ROUTE_CORES)
 TOP_ECO_STEP = $(TOP_LATE_FLOW) run NUM_CORES=$(TOP_ECO_CORES) CORNERS="slow fast" \
-	TOP_ECO_HOLD_SETUP_GUARD=30 TOP_ECO_PORT_SHARE=0.042 TOP_ECO_LEVEL_SKEW=15 TOP_INPUT_HOLD_MARGIN=0
+	TOP_ECO_HOLD_SETUP_GUARD=30 TOP_ECO_PORT_SHARE=0.042 TOP_ECO_LEVEL_SKEW=5 TOP_INPUT_HOLD_MARGIN=0
 TOP_ECO_SCRIPTS = flow/scripts/top_eco.tcl flow/scripts/top_eco_procs.tcl flow/scripts/top_clock_procs.tcl \
 	constraints/rme_top/flow.sdc constraints/rme_top/common.sdc
 

@@ -20,9 +20,9 @@ miss (below). Each level of both revisions has passed the installed
 `SIGNOFF PASS rme_part_narrow` (run PN1), rebuilt exactly by the one `make
 signoff` from a clean checkout so far (run S1, commit 96d30fe), and
 `SIGNOFF PASS rme_top` and `SIGNOFF PASS rme_top_narrow` with the current
-flow (commit af5f8c1) in scratch run C3, which took S1's placements through
-the tree step, routing, the ECO and sign-off on a scratch copy
-(`runs/c1-c3-scratch-tops.rst`). The tops' figures below come from C3 where
+flow in scratch runs C3 and C3E, which took S1's placements through the tree
+step, routing, the ECO and sign-off on a scratch copy, C3E with the ECO's
+level step at its present 5 ps (`runs/c1-c3-scratch-tops.rst`). The tops' figures below come from C3 where
 they name it; the others still come from runs T13 and TN7 (flow of commit
 3fb9c84), whose port registers were taken in an order that can not be
 repeated. S1 stopped at the tops' global route (GRT-0183); that fault and
@@ -33,9 +33,10 @@ gives an input register that still misses hold its leaf's own clock
 stages a faster flavour (C2), and the tree step balances the partition
 copies again after the port register branches (C3). Among the own scripts,
 level skew passes on the base and misses one port register of the narrowed
-top, and flat timing misses on the `lk_field` inputs of both tops, where
-the partitions' flops move the register mean that flat timing measures the
-input budgets from. Open items stand in `signoff/pending` with their figures
+top, and flat timing passes on the narrowed top and misses hold at FF on
+the base's `lk_field` inputs, where the partitions' flops move the register
+mean that flat timing measures the input budgets from (run C3E, with the
+ECO's level step at 5 ps, now the flow's setting). Open items stand in `signoff/pending` with their figures
 and causes.
 
 ## Targets and measured results
@@ -48,7 +49,7 @@ and causes.
 | Key to result | at most 20 cycles, constant | 17 (bench) | same RTL |
 | Port skew (sign-off, 5% of the period) | 41.7 ps `clk`, 83.3 ps `cfg_clk` | 31.0 ps and 25.5 ps, pass (C3) | 32.2 ps and 35.2 ps, pass (C3) |
 | Flops of both levels within 30 ps at SS and FF | own script `make level-skew` | copies within 17.0 ps, `cfg_clk` bridge +13.3 ps at SS and -16.4 ps at FF, port registers within 29.5 ps, pass (C3) | copies within 20.7 ps, `cfg_clk` bridge +9.6 ps at SS and -9.0 ps at FF, pass; port register `u_cfg.g_word[0].inject_word[17]` (`cfg_clk`) +35.2 ps at SS, fails (C3) |
-| Flat timing, both modes at SS and FF | own script `make flat-timing` | func and shift FF hold -10.6 ps on 45 `lk_field` inputs, fails; the rest passes (C3) | func SS setup -4.1 ps on 9 `lk_field` inputs, fails; the rest passes (C3) |
+| Flat timing, both modes at SS and FF | own script `make flat-timing` | func and shift FF hold -6.4 ps on 31 `lk_field` inputs, fails; the rest passes (C3E; -10.6 ps in C3) | passes with the ECO's level step at 5 ps (C3E); at 15 ps, func SS setup -4.1 ps on 9 `lk_field` inputs (C3) |
 | Partition views against flat timing | own script `make view-agreement`, 8 ps | SS hold 5.47 ps, setup 2.40 ps, pass (C3) | SS hold 4.43 ps, setup 3.84 ps, pass (C3) |
 | Static IR drop | 1.0% partition, 2.0% top, 3% summed | partition 0.61%, 0.50%; top 1.49% VDD, 1.96% VSS; sum 2.10%, 2.46% (P5, T13) | partition 0.52%, 0.50%; top 1.49%, 1.97%; sum 2.01%, 2.47% (PN1, TN7) |
 | Top drop at the requirements' macro powers | estimate | 0.69% VDD, 0.80% VSS (T13, `make ir-estimate`) | 0.67%, 0.84% (TN7) |
@@ -93,16 +94,19 @@ Open (the first two items stand in `signoff/pending`):
   complete port register list (T11, TN5), flavour steps in the ECO (T12,
   TN6), and port register leaves judged on both corners (T13, TN7).
 * Flat timing (`flat_timing`, own script): the base top misses hold at FF
-  by 10.6 ps on 45 `lk_field` inputs and the narrowed top setup at SS by
-  4.1 ps on 9 (C3), where sign-off on the partitions' views passes. The
+  by 6.4 ps on 31 `lk_field` inputs (C3E), where sign-off on the
+  partitions' views passes; the narrowed top passes (C3E). The
   constraints time each input from the register nearest the mean clock
   arrival; flat timing counts the 12,328 partition flops into that mean,
-  and the copies sit 16 to 17 ps before the top's mean at FF in the base
-  and 18 to 21 ps after it at SS in the narrowed west pair, since their
-  trunk scales from SS to FF otherwise than the register tree. Attempts:
+  and the copies' trunk scales from SS to FF otherwise than the register
+  tree (C3: base copies 16 to 17 ps before the top's mean at FF, narrowed
+  west pair 18 to 21 ps after it at SS). Attempts:
   the ECO's input hold step (C2, base -21.3 to -14.9 ps), the copies
   balanced again after the port branches (C3, -10.6 ps), and the ECO's
-  level step with a 5 ps limit (C3E, below in the run record).
+  level step with a 5 ps limit (C3E: base -6.4 ps, narrowed passes; the
+  limit is now 5 ps). The base copies then sit 10 to 12 ps before the
+  top's mean at FF and 3 to 5 ps after it at SS; flavour swaps can not
+  bring them nearer at both corners.
 * No `make signoff` from a clean checkout has passed. S1 (commit 96d30fe)
   signed off both partitions and stopped at the tops' global route; a
   second one (commit 52d1bb6) was stopped in the partitions' routing once
