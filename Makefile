@@ -74,12 +74,15 @@ part-check: part-place
 	ODB=$(PART_RESULTS)/3_place.odb CHAINS=$(PART_RESULTS)/scan_chains.txt \
 		$(OPENROAD) scripts/check_floorplan.tcl
 
-# The check has to fail on a copy with one pin moved to the east edge.
+# The check has to fail on a copy with one pin moved to the east edge, and
+# name that pin as off the north edge.
 part-check-fault: part-place
 	ODB=$(PART_RESULTS)/3_place.odb PIN='bitmap[0]' OUT=$(PART_HOME)/pin_moved.odb \
 		$(OPENROAD) scripts/move_pin.tcl
-	! ODB=$(PART_HOME)/pin_moved.odb CHAINS=$(PART_RESULTS)/scan_chains.txt \
-		$(OPENROAD) scripts/check_floorplan.tcl
+	ODB=$(PART_HOME)/pin_moved.odb CHAINS=$(PART_RESULTS)/scan_chains.txt \
+		$(OPENROAD) scripts/check_floorplan.tcl >$(PART_HOME)/pin_moved.log; \
+		status=$$?; cat $(PART_HOME)/pin_moved.log; test $$status -eq 1
+	grep -qF 'MISS: bitmap[0] is not on the north edge' $(PART_HOME)/pin_moved.log
 
 # Reports
 part-report: part-place

@@ -41,10 +41,15 @@ ci-layout: part-check part-check-fault part-check-supply part-check-supply-fault
 part-check-supply: part-place
 	ODB=$(PART_PLACED) $(OPENROAD) scripts/check_supplies.tcl
 
-# The supply check has to fail on a copy with one VDD pin cut.
+# The supply check has to fail on a copy with one VDD pin cut, and name
+# the pin that the cut reports.
 part-check-supply-fault: part-place
-	ODB=$(PART_PLACED) OUT=$(PART_HOME)/supply_cut.odb $(OPENROAD) scripts/cut_supply.tcl
-	! ODB=$(PART_HOME)/supply_cut.odb $(OPENROAD) scripts/check_supplies.tcl
+	ODB=$(PART_PLACED) OUT=$(PART_HOME)/supply_cut.odb $(OPENROAD) scripts/cut_supply.tcl \
+		>$(PART_HOME)/supply_cut.log; status=$$?; cat $(PART_HOME)/supply_cut.log; test $$status -eq 0
+	ODB=$(PART_HOME)/supply_cut.odb $(OPENROAD) scripts/check_supplies.tcl \
+		>$(PART_HOME)/supply_cut_check.log; status=$$?; cat $(PART_HOME)/supply_cut_check.log; test $$status -eq 1
+	pin=$$(sed -n 's/^Disconnected //p' $(PART_HOME)/supply_cut.log); \
+		test -n "$$pin" && grep -qF "MISS: $$pin is unconnected" $(PART_HOME)/supply_cut_check.log
 
 # Constraints and taps of every level
 ci-early: part-place $(CI_TOP_SYNTH)

@@ -184,9 +184,13 @@ scan-paths:
 	$(SCAN_PATHS) SCAN_CONTROL=scan_en $(HIER_STA) scripts/check_scan_paths.tcl
 
 # The check has to fail when told that test_mode, which drives no SE pin,
-# is the scan enable.
+# is the scan enable, on an SE pin that scan_en drives.
 scan-paths-fault:
-	! $(SCAN_PATHS) SCAN_CONTROL=test_mode $(HIER_STA) scripts/check_scan_paths.tcl
+	mkdir -p $(HIER_HOME)
+	$(SCAN_PATHS) SCAN_CONTROL=test_mode $(HIER_STA) scripts/check_scan_paths.tcl \
+		>$(HIER_HOME)/scan_paths_fault.log 2>&1; \
+		status=$$?; grep -h '^scan_paths' $(HIER_HOME)/scan_paths_fault.log; test $$status -eq 1
+	grep -q '^scan_paths: .*/SE is driven from scan_en$$' $(HIER_HOME)/scan_paths_fault.log
 
 # Partition views against flat timing
 # Both corners, one run each. A run times the top on the views and then the
@@ -215,7 +219,8 @@ view-agreement-fault:
 		zero && /values\(/ { gsub(/-?[0-9]+\.[0-9]+/, "0"); zero = 0 } \
 		{ print }' $(VIEW_LIB_SS) >$(HIER_HOME)/rme_part_slow_zero_checks.lib
 	! cmp -s $(VIEW_LIB_SS) $(HIER_HOME)/rme_part_slow_zero_checks.lib
-	! $(VIEW_INPUTS) VIEW_LIB_SS=$(HIER_HOME)/rme_part_slow_zero_checks.lib FLAT_CORNER=SS \
-		$(HIER_STA) scripts/view_agreement.tcl >$(HIER_HOME)/fault_view_agreement.log 2>&1
-	grep -h '^view_agreement' $(HIER_HOME)/fault_view_agreement.log
-	grep -q '^view_agreement SS setup .*, [1-9][0-9]* failing (limit 8 ps) FAIL$$' $(HIER_HOME)/fault_view_agreement.log
+	$(VIEW_INPUTS) VIEW_LIB_SS=$(HIER_HOME)/rme_part_slow_zero_checks.lib FLAT_CORNER=SS \
+		$(HIER_STA) scripts/view_agreement.tcl >$(HIER_HOME)/fault_view_agreement.log 2>&1; \
+		status=$$?; grep -h '^view_agreement' $(HIER_HOME)/fault_view_agreement.log; test $$status -eq 1
+	grep -q '^view_agreement SS setup [1-9][0-9]* pins, views optimistic .* worst [^ ]* +[0-9.]* ps, [1-9][0-9]* failing (limit 8 ps) FAIL$$' \
+		$(HIER_HOME)/fault_view_agreement.log

@@ -105,10 +105,14 @@ vt-check:
 	ODB=$(PART_FINAL)/6_final.odb $(OPENROAD) scripts/check_vt.tcl
 	ODB=$(TOP_FINAL)/6_final.odb $(OPENROAD) scripts/check_vt.tcl
 
-# The check has to fail on a copy of the partition with every cell in SLVT.
+# The check has to fail on a copy of the partition with every cell in SLVT,
+# on a share of 100% against its limit. Exit status 2 is a database whose
+# cells could not be sorted by flavour.
 vt-check-fault:
 	ODB=$(PART_FINAL)/6_final.odb OUT=$(PART_HOME)/all_slvt.odb $(OPENROAD) scripts/swap_vt.tcl
-	ODB=$(PART_HOME)/all_slvt.odb $(OPENROAD) scripts/check_vt.tcl; test $$? -eq 1
+	ODB=$(PART_HOME)/all_slvt.odb $(OPENROAD) scripts/check_vt.tcl >$(PART_HOME)/all_slvt.log; \
+		status=$$?; cat $(PART_HOME)/all_slvt.log; test $$status -eq 1
+	grep -q '^slvt_share: 100\.0% SLVT, .* (limit 35%)$$' $(PART_HOME)/all_slvt.log
 
 # Hand-off views
 # GDS, LEF, Liberty at three corners, netlist, extracted SPEF at three

@@ -87,12 +87,15 @@ top-check: top-place
 	ODB=$(TOP_RESULTS)/3_place.odb CHAINS=$(TOP_RESULTS)/scan_chains.txt \
 		$(OPENROAD) flow/rme_top/check_floorplan.tcl
 
-# The check has to fail on a copy with one lookup pin moved to the east edge.
+# The check has to fail on a copy with one lookup pin moved to the east edge,
+# and name that pin as off its west edge.
 top-check-fault: top-place
 	ODB=$(TOP_RESULTS)/3_place.odb PIN='lk_field[0]' OUT=$(TOP_HOME)/pin_moved.odb \
 		$(OPENROAD) scripts/move_pin.tcl
-	! ODB=$(TOP_HOME)/pin_moved.odb CHAINS=$(TOP_RESULTS)/scan_chains.txt \
-		$(OPENROAD) flow/rme_top/check_floorplan.tcl
+	ODB=$(TOP_HOME)/pin_moved.odb CHAINS=$(TOP_RESULTS)/scan_chains.txt \
+		$(OPENROAD) flow/rme_top/check_floorplan.tcl >$(TOP_HOME)/pin_moved.log; \
+		status=$$?; cat $(TOP_HOME)/pin_moved.log; test $$status -eq 1
+	grep -qF 'MISS: lk_field[0] is on the east edge, not the west edge' $(TOP_HOME)/pin_moved.log
 
 # Slack at the slow corner in the functional mode
 top-timing: top-place

@@ -112,10 +112,10 @@ Open (the first two items stand in `signoff/pending`):
   second one (commit 52d1bb6) was stopped in the partitions' routing once
   C1 had shown its base top would fail hold. The current flow has routed
   and signed off the tops only on scratch copies of S1's placements (C3).
-* The `-fault` twins of flat timing, level skew, view agreement, scan paths
-  and the floorplan and supply checks accept any failure, not only the one
-  that their damaged input should cause (`make ir-sum-fault` did the same
-  and now checks its failing line).
+* `make flat-timing-fault` and `make level-skew-fault` can not tell a
+  failed check from one that could not run by exit status, since both
+  scripts exit with 1 in either case. Each twin then looks for the line that
+  names its damage, so a run that stops early still fails the twin.
 
 ### Surviving mutants
 
@@ -183,7 +183,8 @@ through every chain), `make four-state` (Icarus run in which no control
 output may be unknown after reset), `make vt-check` (SLVT share of both
 routed levels), `make flat-timing`, `make level-skew`, `make ir-sum`, `make ir-estimate`
 (static drop at the requirements' macro powers, calibrated against
-sign-off) and `make compare-pins`, each with a `-fault` twin that shows the check failing on a damaged input, and
+sign-off) and `make compare-pins`, each with a `-fault` twin that shows the check failing on a damaged input
+and looks for the line that names the damage, and
 `make images`.
 
 ## Layout of the repository
