@@ -133,9 +133,14 @@ $(TOP_RESULTS)/5_3_fillcell.odb: $(TOP_RESULTS)/4_cts.odb flow/scripts/top_pre_g
 # hold and for the capture clock of the worst setup path. They keep every
 # cell's layout, so no cell moves and no wire changes. A flavour swap for
 # hold stands only where the cell keeps TOP_ECO_HOLD_SETUP_GUARD ps of setup.
-# Port registers more than TOP_ECO_PORT_SHARE of their clock's period from
-# the mean clock arrival (sign-off allows 5%) get their leaf's flavour
-# swapped back towards it. A partition copy or the cfg_clk bridge more than
+# Port registers more than TOP_ECO_PORT_SKEW ps from their clock's mean
+# arrival at SS or FF get their leaf's flavour swapped back towards it:
+# make level-skew allows 30 ps for both clocks (sign-off's port skew, 5% of
+# the period, is looser), and this stage reads the arrivals on its own
+# extraction, so it aims 5 ps inside that. With 4.2% of the period it left
+# the narrowed top's inject_word[17] (cfg_clk) at +35.2 ps (run C3E); at
+# 25 ps its worst port register came to +29.4 ps (scratch run C4). A
+# partition copy or the cfg_clk bridge more than
 # TOP_ECO_LEVEL_SKEW ps from the clk mean at SS or FF gets its own clock
 # stages' flavours swapped towards it. Flat timing counts the copies' flops
 # into the mean that the input budgets are measured from, so the copies are
@@ -145,14 +150,32 @@ $(TOP_RESULTS)/5_3_fillcell.odb: $(TOP_RESULTS)/4_cts.odb flow/scripts/top_pre_g
 # base and a pass on the narrowed top, both signed off (run C3E).
 TOP_ECO_CORES ?= $(TOP_ROUTE_CORES)
 TOP_ECO_STEP = $(TOP_LATE_FLOW) run NUM_CORES=$(TOP_ECO_CORES) CORNERS="slow fast" \
-	TOP_ECO_HOLD_SETUP_GUARD=30 TOP_ECO_PORT_SHARE=0.042 TOP_ECO_LEVEL_SKEW=5 TOP_INPUT_HOLD_MARGIN=0
+	TOP_ECO_HOLD_SETUP_GUARD=30 TOP_ECO_PORT_SKEW=25 TOP_ECO_LEVEL_SKEW=5 TOP_INPUT_HOLD_MARGIN=0 \
+	TOP_PART_CLOCK_MEAN=$(abspath $(TOP_PART_CLOCK_MEAN))
 TOP_ECO_SCRIPTS = flow/scripts/top_eco.tcl flow/scripts/top_eco_procs.tcl flow/scripts/top_clock_procs.tcl \
 	constraints/rme_top/flow.sdc constraints/rme_top/common.sdc
 
 $(TOP_RESULTS)/5_4_eco_before.spef: $(TOP_RESULTS)/5_3_fillcell.odb flow/scripts/top_eco_extract.tcl
 	$(TOP_ECO_STEP) RUN_SCRIPT=flow/scripts/top_eco_extract.tcl RUN_LOG_NAME_STEM=5_4_eco_extract
 
-$(TOP_RESULTS)/5_route.odb: $(TOP_RESULTS)/5_4_eco_before.spef $(TOP_ECO_SCRIPTS)
+# Mean clock latency of the partition's registers at SS and FF, from its
+# sign-off netlist and parasitics, one corner a session. The ECO estimates
+# flat timing's mean clock arrival with it.
+ifeq ($(REVISION),narrow)
+TOP_SIGNOFF_PART ?= build/signoff/rme_part_narrow
+endif
+TOP_SIGNOFF_PART ?= build/signoff/rme_part
+TOP_PART_CLOCK_MEAN = $(TOP_HOME)/part_clock_mean.tsv
+$(TOP_PART_CLOCK_MEAN): $(TOP_SIGNOFF_PART)/layout/final.v flow/scripts/part_clock_mean.tcl
+	mkdir -p $(TOP_HOME)
+	for corner in SS FF; do \
+		PART_NETLIST=$(TOP_SIGNOFF_PART)/layout/final.v PART_SPEF=$(TOP_SIGNOFF_PART)/parasitics/$$corner.spef \
+		CORNER=$$corner PLATFORM_LIB_DIR=$(FLOW_HOME)/platforms/asap7/lib/NLDM OUT=$@.$$corner \
+		sta -no_init -no_splash -threads 4 -exit flow/scripts/part_clock_mean.tcl || exit 1; \
+	done
+	cat $@.SS $@.FF >$@
+
+$(TOP_RESULTS)/5_route.odb: $(TOP_RESULTS)/5_4_eco_before.spef $(TOP_ECO_SCRIPTS) $(TOP_PART_CLOCK_MEAN)
 	$(TOP_ECO_STEP) RUN_SCRIPT=flow/scripts/top_eco.tcl RUN_LOG_NAME_STEM=5_4_eco
 
 $(TOP_RESULTS)/6_final.gds: $(TOP_RESULTS)/5_route.odb $(TOP_PART_GDS)

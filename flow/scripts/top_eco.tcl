@@ -21,14 +21,17 @@
 #   macro's hold rises and setup keeps;
 # * the capture leaf of the worst setup path takes a slower flavour where
 #   that raises setup slack without a hold miss at the leaf's registers;
-# * the leaf of a port register that lies more than TOP_ECO_PORT_SHARE of
-#   its clock's period from the mean clock arrival takes the flavour that
-#   moves it back;
+# * the leaf of a port register that lies more than TOP_ECO_PORT_SKEW ps
+#   from its clock's mean arrival at SS or FF, and the stages and clock
+#   gate in front of it that feed only it, take the flavour that moves it
+#   back;
 # * the clock stages of a partition copy or of the cfg_clk bridge that lies
 #   more than TOP_ECO_LEVEL_SKEW ps from the clk mean at SS or FF take the
 #   flavour that moves it back;
-# * an input register that still misses hold gets its leaf's own clock
-#   stages a faster flavour while its hold rises and setup keeps;
+# * an input register that still misses hold, with the margin that flat
+#   timing's earlier reference at FF takes (TOP_PART_CLOCK_MEAN), gets its
+#   leaf's own clock stages a faster flavour while its hold rises and setup
+#   keeps;
 # * the driver of a net with a pin over its slew limit takes a faster
 #   flavour while the pin's slew falls and setup and hold keep.
 #
@@ -38,7 +41,7 @@
 # net from the guides undid the repair: -64.1 to -134.2 ps in run T8E, and
 # -99.3 to -108.9 ps in run T9E, whose layout then failed sign-off's
 # routing, DRC and LVS checks. So this stage changes flavours alone.
-foreach name {TOP_ECO_HOLD_MARGIN TOP_ECO_SETUP_MARGIN TOP_ECO_HOLD_SETUP_GUARD TOP_ECO_PORT_SHARE TOP_ECO_LEVEL_SKEW} {
+foreach name {TOP_ECO_HOLD_MARGIN TOP_ECO_SETUP_MARGIN TOP_ECO_HOLD_SETUP_GUARD TOP_ECO_PORT_SKEW TOP_ECO_LEVEL_SKEW TOP_PART_CLOCK_MEAN} {
   if {![info exists ::env($name)]} {
     error "the ECO needs $name (flow/rme_top/rme_top.mk, config.mk)"
   }
@@ -74,7 +77,7 @@ set setup_swaps [setup_by_flavour $::env(TOP_ECO_HOLD_MARGIN) $::env(TOP_ECO_SET
 set hold_swaps [hold_by_flavour $::env(TOP_ECO_HOLD_MARGIN) $::env(TOP_ECO_HOLD_SETUP_GUARD) 4]
 set macro_swaps [macro_hold_by_clock_flavour $::env(TOP_ECO_HOLD_MARGIN) $::env(TOP_ECO_SETUP_MARGIN)]
 set leaf_swaps [setup_by_clock_flavour $::env(TOP_ECO_HOLD_MARGIN) 8]
-set port_swaps [port_skew_by_flavour $::env(TOP_ECO_PORT_SHARE) $::env(TOP_ECO_HOLD_MARGIN) 12]
+set port_swaps [port_skew_by_flavour $::env(TOP_ECO_PORT_SKEW) $::env(TOP_ECO_HOLD_MARGIN) 12]
 set level_swaps [level_skew_by_flavour $::env(TOP_ECO_LEVEL_SKEW) $::env(TOP_ECO_SETUP_MARGIN) $::env(TOP_ECO_HOLD_MARGIN)]
 set input_swaps [input_hold_by_clock_flavour $::env(TOP_ECO_HOLD_MARGIN) $::env(TOP_ECO_SETUP_MARGIN)]
 # The hold steps may take setup down to zero (run TN7: +8.5 to +0.2 ps in

@@ -422,27 +422,35 @@ proc port_offsets {corner} {
   set offsets {}
   foreach clock {clk cfg_clk} {
     set mean [mean_clock_arrival $clock $corner]
-    set period [get_property [get_clocks $clock] period]
     foreach pin $::register_pins {
       set arrival [clock_arrival_at $pin $clock $corner]
       if {$arrival ne ""} {
-        dict set offsets [get_full_name $pin] [expr {($arrival - $mean) / $period}]
+        dict set offsets [get_full_name $pin] [expr {$arrival - $mean}]
       }
     }
   }
   return $offsets
 }
 
+# A clock stage in front of a pin: a buffer, or a clock gate, whose clock
+# input the climb goes on from.
 proc clock_driver {pin} {
   set driver [get_pins -quiet -of_objects [get_nets -of_objects $pin] -filter "direction == output"]
   if {[llength $driver] != 1} {
     return ""
   }
   set cell [get_cells -of_objects $driver]
-  if {![regexp {^BUF} [get_property $cell ref_name]]} {
+  if {![regexp {^(BUF|ICG)} [get_property $cell ref_name]]} {
     return ""
   }
   return $cell
+}
+
+proc clock_stage_input {stage} {
+  if {[regexp {^ICG} [get_property $stage ref_name]]} {
+    return [get_pins -of_objects $stage -filter "is_clock==1"]
+  }
+  return [get_pins -of_objects $stage -filter "direction == input"]
 }
 
 proc leaf_port_pins {leaf} {
@@ -456,6 +464,7 @@ proc leaf_port_pins {leaf} {
   return $pins
 }
 
+# The largest offset of the pins at SS and FF, in ps
 proc worst_offset {pins} {
   set worst 0.0
   foreach corner {slow fast} {
@@ -469,7 +478,16 @@ proc worst_offset {pins} {
   return $worst
 }
 
-proc port_skew_by_flavour {share hold_margin rounds} {
+# A port register more than limit ps from its clock's mean at SS or FF
+# gets its leaf, then the stages in front of it that feed only the leaf,
+# a flavour step towards the mean. The limit is in ps for both clocks:
+# level skew holds port registers to 30 ps of the mean, which is 3.6% of
+# clk's period and 1.8% of cfg_clk's. With a share of the period (4.2%),
+# cfg_clk's registers had 70 ps and were never moved: the narrowed top's
+# u_cfg.g_word[0].inject_word[17] stayed 35.2 ps late at SS (run C3E).
+# The cfg_clk leaves hang behind their word's clock gate, and the climb
+# takes a gate that feeds only the leaf like a buffer.
+proc port_skew_by_flavour {limit hold_margin rounds} {
   set ::register_names [lmap pin $::register_pins { get_full_name $pin }]
   set swaps 0
   set tried {}
@@ -488,7 +506,7 @@ proc port_skew_by_flavour {share hold_margin rounds} {
         set worst_offset $offset
       }
     }
-    if {$worst eq "" || abs($worst_offset) <= $share} break
+    if {$worst eq "" || abs($worst_offset) <= $limit} break
     lappend tried $worst
     set step [expr {$worst_offset > 0 ? -1 : 1}]
 
@@ -497,8 +515,7 @@ proc port_skew_by_flavour {share hold_margin rounds} {
     set stage [clock_driver [get_pins $worst]]
     while {$stage ne "" && [llength $stages] < 4} {
       lappend stages $stage
-      set input [get_pins -of_objects $stage -filter "direction == input"]
-      set stage [clock_driver $input]
+      set stage [clock_driver [clock_stage_input $stage]]
       if {$stage ne "" && [llength [get_pins -of_objects [get_nets -of_objects \
           [get_pins -of_objects $stage -filter "direction == output"]] -filter "direction == input"]] != 1} {
         break
@@ -517,17 +534,16 @@ proc port_skew_by_flavour {share hold_margin rounds} {
       set new_wns [worst_slack max]
       set new_hold [leaf_hold $leaf]
       if {$after >= $before || $new_wns < min($wns, 0.0) || $new_hold < min($hold_before, $hold_margin)} {
-        puts [format "ECO port: %s to %s not kept: offset %.2f to %.2f%%, WNS %.1f to %.1f ps, hold %.1f to %.1f ps" \
-          [get_full_name $stage] [get_property $stage ref_name] [expr {100 * $before}] [expr {100 * $after}] \
+        puts [format "ECO port: %s to %s not kept: offset %.1f to %.1f ps, WNS %.1f to %.1f ps, hold %.1f to %.1f ps" \
+          [get_full_name $stage] [get_property $stage ref_name] $before $after \
           $wns $new_wns $hold_before $new_hold]
         restore_master $stage $old
         continue
       }
-      puts [format "ECO port: %s %s to %s for %s, offset %.2f to %.2f%% of the period, WNS %.1f to %.1f ps" \
-        [get_full_name $stage] $old [get_property $stage ref_name] $worst [expr {100 * $before}] \
-        [expr {100 * $after}] $wns $new_wns]
+      puts [format "ECO port: %s %s to %s for %s, offset %.1f to %.1f ps, WNS %.1f to %.1f ps" \
+        [get_full_name $stage] $old [get_property $stage ref_name] $worst $before $after $wns $new_wns]
       incr swaps
-      if {$after <= $share} break
+      if {$after <= $limit} break
     }
   }
   puts "ECO port: $swaps flavour swaps on port register leaves"
@@ -870,8 +886,61 @@ proc leaf_clock_stages {clock_pin} {
   return $stages
 }
 
+# The input budgets' reference under flat timing
+# The constraints time each input from the register nearest the mean clock
+# arrival. Here, on the partitions' views, that mean counts the top's 1,958
+# registers only; flat timing counts the copies' 12,328 as well. The copies'
+# trees scale from SS to FF otherwise than the top's (run C3E, flat: top
+# mean 441.9 ps at SS and 277.7 ps at FF, copies 445.2 to 447.1 and 266.2
+# to 267.7), so flat timing's reference sat 9.4 ps earlier at FF, and the
+# base's lk_field inputs, which passed hold here, missed it there by
+# 6.4 ps. The flat mean is estimated from the top's registers and, for
+# each copy, its clock pin's arrival plus the mean latency of the
+# partition's registers from flow/scripts/part_clock_mean.tcl. The result
+# is how much later this session's reference lies than flat timing's, in ps.
+proc part_clock_means {} {
+  set means {}
+  set source [open $::env(TOP_PART_CLOCK_MEAN)]
+  foreach line [split [read $source] \n] {
+    if {[regexp {^(SS|FF)\t(\d+)\t(-?[0-9.]+)$} $line -> corner count mean]} {
+      dict set means [expr {$corner eq "SS" ? "slow" : "fast"}] [list $count $mean]
+    }
+  }
+  close $source
+  if {![dict exists $means slow] || ![dict exists $means fast]} {
+    utl::error FLW 943 "No SS and FF lines in $::env(TOP_PART_CLOCK_MEAN)"
+  }
+  return $means
+}
+proc flat_reference_shift {corner} {
+  lassign [dict get [part_clock_means] $corner] part_count part_mean
+  lassign [::clock_arrival::measure clk] name pins means
+  set top_count [dict size $pins]
+  set sum [expr {$top_count * [mean_clock_arrival clk $corner]}]
+  set count $top_count
+  foreach inst [get_cells -filter "ref_name == rme_part" *] {
+    set pin [get_pins -of_objects $inst -filter "is_clock==1"]
+    set sum [expr {$sum + $part_count * ([clock_arrival_at $pin clk $corner] + $part_mean)}]
+    incr count $part_count
+  }
+  set flat_mean [expr {$sum / $count}]
+  set references [lmap {label pin} [array get ::clock_arrival::chosen clk,*] { set pin }]
+  if {[llength $references] != 1} {
+    utl::error FLW 944 "Expected one reference register for clk, found [llength $references]"
+  }
+  set reference [clock_arrival_at [lindex $references 0] clk $corner]
+  puts [format "ECO flat reference at %s: top mean %.1f ps over %d registers, flat mean %.1f ps over %d, this session's reference %.1f ps, %+.1f ps from the flat mean" \
+    $corner [mean_clock_arrival clk $corner] $top_count $flat_mean $count $reference [expr {$reference - $flat_mean}]]
+  return [expr {$reference - $flat_mean}]
+}
+
 proc input_hold_by_clock_flavour {hold_margin setup_margin} {
   set swaps 0
+  # Inputs are held to the margin beyond what flat timing's earlier
+  # reference at FF takes from them.
+  set hold_margin [expr {$hold_margin + max(0.0, [flat_reference_shift fast])}]
+  flat_reference_shift slow
+  puts [format "ECO input hold: inputs held to %.1f ps at this session's reference" $hold_margin]
   set inputs [lmap port [all_inputs -no_clocks] {
     if {[get_full_name $port] in {scan_en test_mode rst_n cfg_rst_n}} continue
     set port
