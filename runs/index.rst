@@ -345,3 +345,26 @@ estimates.
      - 0 / 0
      - 2,275 / 2,134
      - `C1 to C3 <c1-c3-scratch-tops.rst>`_
+   * - C4
+     - both tops
+     - scratch: C3E's router databases with the ECO of b1aad13 (port step in
+       ps, flat-aware input hold), sign-off PASS at both; narrowed level skew
+       passes, base flat FF hold -6.1 ps
+     - +10.3 / +2.5
+     - 0 / 0
+     - +3.0 / +7.4 (FF)
+     - 0 / 0
+     - 0 / 0
+     - 2,275 / 2,134
+     - `C4 and C5 <c4-c5-scratch-eco.rst>`_
+   * - C5
+     - ``rme_top``
+     - scratch: C4 with the hold step's input margin, stopped after the ECO
+       (+1.1 ps on six inputs), not kept
+     - not signed off
+     - not signed off
+     - not signed off
+     - 0
+     - not run
+     - 2,275
+     - `C4 and C5 <c4-c5-scratch-eco.rst>`_
