@@ -345,6 +345,17 @@ estimates.
      - 0 / 0
      - 2,275 / 2,134
      - `C1 to C3 <c1-c3-scratch-tops.rst>`_
+   * - S3
+     - all four
+     - ``make signoff`` from a clean checkout of beba812: SIGNOFF PASS at
+       all four levels; narrowed level skew and base flat timing miss
+     - +10.3 / +2.6
+     - 0 / 0
+     - +3.0 / +7.4 (FF)
+     - 0 / 0
+     - 0 / 0
+     - 2,275 / 2,134
+     - `S3 <s3-make-signoff.rst>`_
    * - C4
      - both tops
      - scratch: C3E's router databases with the ECO of b1aad13 (port step in

@@ -11,56 +11,47 @@ are two revisions: the base, and a narrowed one that gives the east
 neighbour a strip of 7% of the base's width and keeps every other pin where
 it was.
 
-![Routed base top, scratch run C3: west column, spine along the north edge, four partitions](runs/images/c3_rme_top_final_all.png)
+![Routed base top, run S3 (make signoff from a clean checkout): west column, spine along the north edge, four partitions](runs/images/c3_rme_top_final_all.png)
 
-The design is **not signed off** as a whole: no single `make signoff` run
-from a clean checkout has yet passed at every level, and two own scripts
-miss (below). Each level of both revisions has passed the installed
-`signoff` command, 29 checks each: `SIGNOFF PASS rme_part` (run P5) and
-`SIGNOFF PASS rme_part_narrow` (run PN1), rebuilt exactly by the one `make
-signoff` from a clean checkout so far (run S1, commit 96d30fe), and
-`SIGNOFF PASS rme_top` and `SIGNOFF PASS rme_top_narrow` with the current
-flow in scratch runs C3 and C3E, which took S1's placements through the tree
-step, routing, the ECO and sign-off on a scratch copy, C3E with the ECO's
-level step at its present 5 ps (`runs/c1-c3-scratch-tops.rst`). The tops' figures below come from C3 where
-they name it; the others still come from runs T13 and TN7 (flow of commit
-3fb9c84), whose port registers were taken in an order that can not be
-repeated. S1 stopped at the tops' global route (GRT-0183); that fault and
-two later ones are fixed: the global route stage takes the tree's
-non-default rules off (scratch run C1 then routed both tops with 0
-violations, and the base top failed input hold at FF by 5.6 ps), the ECO
-gives an input register that still misses hold its leaf's own clock
-stages a faster flavour (C2), and the tree step balances the partition
-copies again after the port register branches (C3). Among the own scripts,
-level skew passes on the base and misses one port register of the narrowed
-top, and flat timing passes on the narrowed top and misses hold at FF on
-the base's `lk_field` inputs, where the partitions' flops move the register
-mean that flat timing measures the input budgets from (run C3E, with the
-ECO's level step at 5 ps, now the flow's setting). Open items stand in `signoff/pending` with their figures
-and causes.
+The design is **not signed off** as a whole, because two own scripts
+miss (below). One `make -j3 signoff SIGNOFF_FLAGS=--record` from a clean
+checkout of commit beba812 (run S3, `runs/s3-make-signoff.rst`) rebuilt
+both levels of both revisions to GDS and gave `SIGNOFF PASS rme_part`,
+`SIGNOFF PASS rme_part_narrow`, `SIGNOFF PASS rme_top` and `SIGNOFF PASS
+rme_top_narrow` (28 checks passed at each top, 27 at each partition). Its
+databases are those of the scratch runs before it (identical SHA-1 through
+the tops' routing), so the pictures of run C3 are its layouts. Of the own
+scripts, level skew misses on the narrowed top by one port register
+(+35.2 ps at SS against 30 ps) and flat timing misses hold at FF on the
+base's `lk_field` inputs (-6.4 ps); every other own script passes on both
+revisions. The ECO of commit b1aad13, after S3, fixes the first: in
+scratch run C4, from router databases identical to S3's, both tops sign
+off and all own timing scripts pass on the narrowed top. A `make signoff`
+of that commit has not been run. Open items stand in `signoff/pending`
+with their figures and causes.
 
 ## Targets and measured results
 
 | Target | Specification | Base | Narrowed |
 |---|---|---|---|
-| Setup at SS, after routing | slack at every corner | partition +13.2 ps (P5); top +10.3 ps (C3) | partition +21.5 ps (PN1); top +2.6 ps (C3) |
-| Hold | slack at every corner | partition +12.7 ps (P5); top +3.0 ps at FF, +18.3 ps at SS (C3) | partition +6.0 ps (PN1); top +7.4 ps at FF, +23.4 ps at SS (C3) |
+| Setup at SS, after routing | slack at every corner | partition +13.2 ps; top +10.3 ps (S3) | partition +21.5 ps; top +2.6 ps (S3) |
+| Hold | slack at every corner | partition +12.7 ps; top +3.0 ps at FF (S3) | partition +6.0 ps; top +7.4 ps at FF (S3) |
 | Lookup rate | at least 1.19 G/s | 1.1905 G/s (bench `test=workload`) | same RTL |
 | Key to result | at most 20 cycles, constant | 17 (bench) | same RTL |
-| Port skew (sign-off, 5% of the period) | 41.7 ps `clk`, 83.3 ps `cfg_clk` | 31.0 ps and 25.5 ps, pass (C3) | 32.2 ps and 35.2 ps, pass (C3) |
-| Flops of both levels within 30 ps at SS and FF | own script `make level-skew` | copies within 17.0 ps, `cfg_clk` bridge +13.3 ps at SS and -16.4 ps at FF, port registers within 29.5 ps, pass (C3) | copies within 20.7 ps, `cfg_clk` bridge +9.6 ps at SS and -9.0 ps at FF, pass; port register `u_cfg.g_word[0].inject_word[17]` (`cfg_clk`) +35.2 ps at SS, fails (C3) |
-| Flat timing, both modes at SS and FF | own script `make flat-timing` | func and shift FF hold -6.4 ps on 31 `lk_field` inputs, fails; the rest passes (C3E; -10.6 ps in C3) | passes with the ECO's level step at 5 ps (C3E); at 15 ps, func SS setup -4.1 ps on 9 `lk_field` inputs (C3) |
-| Partition views against flat timing | own script `make view-agreement`, 8 ps | SS hold 5.47 ps, setup 2.40 ps, pass (C3) | SS hold 4.43 ps, setup 3.84 ps, pass (C3) |
-| Static IR drop | 1.0% partition, 2.0% top, 3% summed | partition 0.61%, 0.50%; top 1.49% VDD, 1.96% VSS; sum 2.10%, 2.46% (P5, T13) | partition 0.52%, 0.50%; top 1.49%, 1.97%; sum 2.01%, 2.47% (PN1, TN7) |
-| Top drop at the requirements' macro powers | estimate | 0.69% VDD, 0.80% VSS (T13, `make ir-estimate`) | 0.67%, 0.84% (TN7) |
-| Slew (320 ps) | no miss | none, worst 315.1 ps (T13) | none, worst 311.6 ps (TN7) |
-| Clock slew at TT | at most 60 ps | partition 35.2 ps; top 35.2 ps (C3) | partition 39.2 ps; top 37.9 ps (C3) |
-| DRC, LVS, routing | clean | clean (P5, C3) | clean (PN1, C3) |
-| SLVT share | at most 35% | partition 11.7%, top 10.7% (T13) | partition 11.6%, top 11.6% (TN7) |
+| Port skew (sign-off, 5% of the period) | 41.7 ps `clk`, 83.3 ps `cfg_clk` | 31.0 ps and 25.5 ps, pass (S3); 27.9 ps and 25.5 ps (C4) | 32.2 ps and 35.2 ps, pass (S3); 29.4 ps and 28.8 ps (C4) |
+| Flops of both levels within 30 ps at SS and FF | own script `make level-skew` | copies within 11.6 ps, `cfg_clk` bridge +13.3 ps at SS and -16.4 ps at FF, port registers within 29.5 ps, pass (S3) | copies within 9.9 ps, bridge +9.6 ps at SS and -9.0 ps at FF, pass; port register `u_cfg.g_word[0].inject_word[17]` (`cfg_clk`) +35.2 ps at SS, fails (S3); passes in C4 (worst port register +29.4 ps) |
+| Flat timing, both modes at SS and FF | own script `make flat-timing` | func FF hold -6.4 ps on 31 `lk_field` inputs, shift -6.0 ps on 28, fails; the rest passes (S3); -6.1 ps on 19 (C4) | passes, FF hold +0.9 ps (S3, C4) |
+| Partition views against flat timing | own script `make view-agreement`, 8 ps | SS hold 5.40 ps, setup 2.41 ps, pass (S3) | SS hold 4.41 ps, setup 3.57 ps, pass (S3) |
+| Static IR drop | 1.0% partition, 2.0% top, 3% summed | partition 0.61%, 0.50%; top 1.49% VDD, 1.96% VSS; sum 2.10%, 2.46% (S3) | partition 0.52%, 0.50%; top 1.49%, 1.97%; sum 2.01%, 2.47% (S3) |
+| Top drop at the requirements' macro powers | estimate | 0.74% VDD, 0.81% VSS (S3, `make ir-estimate`) | 0.67% VDD, 0.84% VSS (S3) |
+| Slew (320 ps) | no miss | none, worst 317.7 ps at SS (S3) | none, worst 303.5 ps at SS (S3) |
+| Clock slew at TT | at most 60 ps | partition 35.2 ps; top 35.2 ps (S3) | partition 39.2 ps; top 37.9 ps (S3) |
+| DRC, LVS, routing | clean | clean (S3) | clean (S3) |
+| SLVT share | at most 35% | partition 11.7%, top 13.8% (S3) | partition 11.6%, top 10.0% (S3) |
 | Outline | about 2.5 to 1; at most 66,929 um2 | 409.05 x 163.62 um | 380.376 x 163.62 um |
 | Channels | at most 12 um | 10.15 um (column to P0), 10.37 um | 10.15 um, 10.04 um |
-| Pins | narrowed keeps west, north, south pins and east order | | `make compare-pins` passes on T13 and TN7: 269 in place, 33 in order |
-| Power, `test=workload` | | partition 30.9 mW, top 174.2 mW with four partitions (C3) | 30.9 mW, 173.8 mW (C3) |
+| Pins | narrowed keeps west, north, south pins and east order | | `make compare-pins` passes on S3: 269 in place, 33 in order |
+| Power, `test=workload` | | partition 30.9 mW, top 174.2 mW with four partitions (S3) | 30.9 mW, 173.8 mW (S3) |
 
 `RULES` stays at 240. The placed partition has about 13,400 cells and the
 placed top about 12,300, so the design comes to about 66,000 placed cells,
@@ -74,44 +65,45 @@ Closed: specification, interface and integration notes for both revisions
 self-checking benches (`tb/`), constraints by level and mode
 (`constraints/`), both levels' flows with our own floorplan, power grid,
 scan, clock, repair and post-route ECO hooks (`flow/`), sign-off of all
-four levels (P5 and PN1; the tops in T13 and TN7 with the flow of
-3fb9c84, and in scratch run C3 with the current flow), the pin comparison between revisions and
-the hand-off views of both revisions (`make handoff`, into
-`build/handoff/base` and `build/handoff/narrow`; the tops' views written
-again on T13 and TN7, the partitions' on P5 and PN1).
+four levels from one `make signoff` of a clean checkout (run S3, commit
+beba812), with the pin comparison between revisions, scan shift through
+every chain, scan paths, four-state, the IR sum, the SLVT share, the
+floorplan checks and view agreement passing on both revisions, and the
+hand-off views of both revisions (`make handoff`, into
+`build/handoff/base` and `build/handoff/narrow`).
 
 Open (the first two items stand in `signoff/pending`):
 
 * Level skew (`level_clock_skew`, own script): passes on the base top in
-  C3 (copies within 17.0 ps, port registers within 29.5 ps). The narrowed
-  top misses by one port register at SS, `u_cfg.g_word[0].inject_word[17]`
-  (`cfg_clk`) at +35.2 ps against 30 ps (C3; +39.4 ps in C1,
-  `inject_word[0]` at +41.9 ps in TN7); sign-off's port skew limit for
-  `cfg_clk` (83.3 ps) passes. The register sits behind its word's clock
-  gate, behind a BUFx2 of the narrowed revision's branch equalizing step,
-  where the port branch step stops climbing. Attempts: gated registers on
-  their own leaves (T7), per-copy delays and split leaves (T8, TN2), the
-  complete port register list (T11, TN5), flavour steps in the ECO (T12,
-  TN6), and port register leaves judged on both corners (T13, TN7).
+  S3 (copies within 11.6 ps, port registers within 29.5 ps). The narrowed
+  top misses by one port register at SS in S3,
+  `u_cfg.g_word[0].inject_word[17]` (`cfg_clk`) at +35.2 ps against
+  30 ps; sign-off's port skew limit for `cfg_clk` (83.3 ps) passes. The
+  ECO moved a port register only beyond 4.2% of its clock's period, which
+  is 70 ps for `cfg_clk`. Commit b1aad13 gives the ECO's port step a limit
+  of 25 ps for both clocks. Scratch run C4, from router databases identical
+  to S3's, then passes at +29.4 ps (`runs/c4-c5-scratch-eco.rst`). The item
+  stays open until a `make signoff` of that commit or a later one passes.
+  Earlier attempts: gated registers on their own leaves (T7), per-copy
+  delays and split leaves (T8, TN2), the complete port register list
+  (T11, TN5), flavour steps in the ECO (T12, TN6), and port register
+  leaves judged on both corners (T13, TN7).
 * Flat timing (`flat_timing`, own script): the base top misses hold at FF
-  by 6.4 ps on 31 `lk_field` inputs (C3E), where sign-off on the
-  partitions' views passes; the narrowed top passes (C3E). The
+  by 6.4 ps on 31 `lk_field` inputs (S3) and by 6.1 ps on 19 in C4, where
+  sign-off on the partitions' views passes. The narrowed top passes. The
   constraints time each input from the register nearest the mean clock
-  arrival; flat timing counts the 12,328 partition flops into that mean,
-  and the copies' trunk scales from SS to FF otherwise than the register
-  tree (C3: base copies 16 to 17 ps before the top's mean at FF, narrowed
-  west pair 18 to 21 ps after it at SS). Attempts:
-  the ECO's input hold step (C2, base -21.3 to -14.9 ps), the copies
-  balanced again after the port branches (C3, -10.6 ps), and the ECO's
-  level step with a 5 ps limit (C3E: base -6.4 ps, narrowed passes; the
-  limit is now 5 ps). The base copies then sit 10 to 12 ps before the
-  top's mean at FF and 3 to 5 ps after it at SS; flavour swaps can not
-  bring them nearer at both corners.
-* No `make signoff` from a clean checkout has passed. S1 (commit 96d30fe)
-  signed off both partitions and stopped at the tops' global route; a
-  second one (commit 52d1bb6) was stopped in the partitions' routing once
-  C1 had shown its base top would fail hold. The current flow has routed
-  and signed off the tops only on scratch copies of S1's placements (C3).
+  arrival. Flat timing counts the 12,328 partition flops into that mean,
+  and the copies' clock paths scale from SS to FF otherwise than the top's
+  register tree, 10 to 12 ps before the top's mean at FF and 3 to 5 ps
+  after it at SS. Flat timing's reference therefore lies 9.4 ps earlier at
+  FF. The worst path, `lk_field[3]`, keeps 38.5 ps of setup at SS (C4),
+  but a flavour step costs it more setup at SS than it gains hold at FF. Attempts: the
+  ECO's input hold step (C2, -21.3 to -14.9 ps), the copies balanced again
+  after the port branches (C3, -10.6 ps), the ECO's level step at 5 ps
+  (C3E and S3, -6.4 ps), the input hold margin raised by the estimated
+  shift of the reference (C4, -6.1 ps), and the data-cell hold step with
+  that margin (C5, +1.1 ps on six inputs, not kept). The next change to try
+  is SL delay cells on the input paths at global route.
 * `make flat-timing-fault` and `make level-skew-fault` can not tell a
   failed check from one that could not run by exit status, since both
   scripts exit with 1 in either case. Each twin then looks for the line that
