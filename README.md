@@ -140,7 +140,7 @@ register limit of 30 ps at SS, missed by one register per top (+34.5 ps in
 the base, +41.9 ps in the narrowed top, where sign-off's port skew limits
 of 41.7 and 83.3 ps pass), after five attempts listed in `signoff/pending`.
 `make signoff` had not been run as one command from a clean checkout at
-the release; run S1, after it, is described above.
+the release; runs S1 and S3 came after it (`runs/s1-make-signoff.rst`, `runs/s3-make-signoff.rst`).
 
 ## Tools
 
