@@ -1,5 +1,5 @@
-C4 and C5: the ECO's port step in ps, and flat timing's reference at the inputs
-================================================================================
+C4 to C6: the ECO's port step in ps, and flat timing's reference at the inputs
+===============================================================================
 
 Two ECO runs on scratch copies of C3E's router databases (``5_3_fillcell.odb``
 and its extraction), so that only the ECO and the stages after it differ
@@ -13,6 +13,10 @@ from C3E. Neither is a ``make signoff`` from a clean checkout.
   count, but C4 has not been repeated at 8 and 6.
 * **C5**, base top only: C4's ECO with a further change to its hold step,
   stopped once the ECO's own log showed what it gained. Not adopted.
+* **C6**, base top only: S3's tree-step database (identical to C3's) with
+  SL delay cells in place of R on the input paths at global route, routed
+  at 6 threads, then the ECO of b1aad13. Stopped after the ECO. Not
+  adopted.
 
 Causes
 ------
@@ -132,15 +136,42 @@ at FF, after which the setup guard refused the next step. That is about a
 sixth of the 6.1 ps missing, so the run was stopped after the ECO and the
 change was not kept.
 
+C6: SL delay cells on the input paths at global route
+------------------------------------------------------
+
+The global route stage places delay cells on input paths until a pin
+would keep less than 10 ps of setup in its own reading. With SL cells,
+which cost less setup at SS for each ps of hold at FF, it placed 244 cells
+on input paths in six rounds, against 134 in four with R cells (C3). Global
+route had no overflow, but the first round of detailed routing left 7,926
+violations against 17 in C3, and eight rounds were needed to reach 0. The
+ECO's reading of the routed top then showed the cost on the same paths:
+
+.. code-block:: text
+
+   C3: ECO router's database, extracted   slow: setup WNS -18.7 ps   fast: hold WNS 2.1 ps
+   C6: ECO router's database, extracted   slow: setup WNS -36.3 ps   fast: hold WNS 2.0 ps
+   C6: ECO setup: input297 BUFx2_ASAP7_75t_L to BUFx2_ASAP7_75t_SL, WNS -36.3 to -32.9 ps
+   C6: ECO input hold: lk_field_q[3]$_DFF_P_/D at 12.7 ps
+
+The worst setup paths were now the ``lk_field`` inputs themselves. After
+84 setup swaps the ECO still read -13.6 ps at SS, while the inputs' hold at
+FF had risen to 12.7 ps, which would cover flat timing's 8.6 ps shift.
+Because setup at SS failed, the run was stopped before sign-off. The extra cells stand
+beside the west pins, where the router's first round shows the crowding,
+and the setup that global route saw on these paths did not hold once they
+were routed.
+
 What stays open
 ---------------
 
 Base flat timing stays in ``signoff/pending`` with C4's -6.1 ps. A flavour
 step trades more setup at SS than it gains hold at FF on these paths. For
 the hold cells, R flavour costs 1.91 ps at SS for each ps at FF, and SL 1.69
-(``HB1xp67``, the kit's tables). The next change to try is in the global
-route stage: SL delay cells for the input paths, judged with the flat
-reference's margin. That needs a new route.
+(``HB1xp67``, the kit's tables). SL cells at global route (C6) bought the
+hold, but the routed paths then missed setup. A next attempt would need the
+global route stage to judge these paths' setup as the routed top does, or
+fewer cells spread wider from the west pins.
 
 The clean ``make signoff`` of run S3 was started on commit beba812, before
 these changes, so C4 is the only run of the new ECO so far.

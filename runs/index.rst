@@ -367,7 +367,7 @@ estimates.
      - 0 / 0
      - 0 / 0
      - 2,275 / 2,134
-     - `C4 and C5 <c4-c5-scratch-eco.rst>`_
+     - `C4 to C6 <c4-c5-scratch-eco.rst>`_
    * - C5
      - ``rme_top``
      - scratch: C4 with the hold step's input margin, stopped after the ECO
@@ -378,4 +378,16 @@ estimates.
      - 0
      - not run
      - 2,275
-     - `C4 and C5 <c4-c5-scratch-eco.rst>`_
+     - `C4 to C6 <c4-c5-scratch-eco.rst>`_
+   * - C6
+     - ``rme_top``
+     - scratch: S3's tree step with SL delay cells on the input paths at
+       global route, routed (0 violations), stopped after the ECO: setup
+       -13.6 ps at SS by the ECO's reading, not kept
+     - -13.6 (ECO)
+     - not signed off
+     - +2.0 (FF, ECO)
+     - 0
+     - 0
+     - not signed off
+     - `C4 to C6 <c4-c5-scratch-eco.rst>`_

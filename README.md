@@ -102,8 +102,9 @@ Open (the first two items stand in `signoff/pending`):
   after the port branches (C3, -10.6 ps), the ECO's level step at 5 ps
   (C3E and S3, -6.4 ps), the input hold margin raised by the estimated
   shift of the reference (C4, -6.1 ps), and the data-cell hold step with
-  that margin (C5, +1.1 ps on six inputs, not kept). The next change to try
-  is SL delay cells on the input paths at global route.
+  that margin (C5, +1.1 ps on six inputs, not kept), and SL delay cells on
+  the input paths at global route (C6: hold at FF +12.7 ps, but setup at SS
+  -13.6 ps on the same inputs once routed, not kept).
 * `make flat-timing-fault` and `make level-skew-fault` can not tell a
   failed check from one that could not run by exit status, since both
   scripts exit with 1 in either case. Each twin then looks for the line that
