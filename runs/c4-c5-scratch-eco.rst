@@ -1,9 +1,10 @@
 C4 to C6: the ECO's port step in ps, and flat timing's reference at the inputs
 ===============================================================================
 
-Two ECO runs on scratch copies of C3E's router databases (``5_3_fillcell.odb``
-and its extraction), so that only the ECO and the stages after it differ
-from C3E. Neither is a ``make signoff`` from a clean checkout.
+Three runs on scratch copies. C4 and C5 start from C3E's router databases
+(``5_3_fillcell.odb`` and its extraction), which are identical to those of
+run S3, so that only the ECO and the stages after it differ. C6 starts from
+the tree step. None is a ``make signoff`` from a clean checkout.
 
 * **C4**, both tops: the ECO of commit b1aad13, then the final stage,
   ``signoff run`` on each top, and ``make level-skew``, ``make flat-timing``
