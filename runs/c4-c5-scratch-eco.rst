@@ -144,9 +144,9 @@ The global route stage places delay cells on input paths until a pin
 would keep less than 10 ps of setup in its own reading. With SL cells,
 which cost less setup at SS for each ps of hold at FF, it placed 244 cells
 on input paths in six rounds, against 134 in four with R cells (C3). Global
-route had no overflow, but the first round of detailed routing left 7,926
-violations against 17 in C3, and eight rounds were needed to reach 0. The
-ECO's reading of the routed top then showed the cost on the same paths:
+route had no overflow, and detailed routing reached 0 violations in eight
+rounds (five in C3, from 7,926 and 7,874 after the first). The ECO's reading
+of the routed top then showed the cost on the same paths:
 
 .. code-block:: text
 
@@ -158,10 +158,10 @@ ECO's reading of the routed top then showed the cost on the same paths:
 The worst setup paths were now the ``lk_field`` inputs themselves. After
 84 setup swaps the ECO still read -13.6 ps at SS, while the inputs' hold at
 FF had risen to 12.7 ps, which would cover flat timing's 8.6 ps shift.
-Because setup at SS failed, the run was stopped before sign-off. The extra cells stand
-beside the west pins, where the router's first round shows the crowding,
-and the setup that global route saw on these paths did not hold once they
-were routed.
+Because setup at SS failed, the run was stopped before sign-off. The
+global route stage had kept every cell only where its pin still had 10 ps
+of setup in its own reading, so that reading was at least 46 ps above the
+routed one on these paths. We have not found why.
 
 What stays open
 ---------------

@@ -94,8 +94,8 @@ Results
    * - global route overflow; detailed route violations
      - 0; 0
      - 0; 0
-     - 0; 0 (17 after the first round)
-     - 0; 0 (2 after the first round)
+     - 0; 0 (7,874 after the first of five rounds)
+     - 0; 0 (7,158 after the first of seven rounds)
 
 The own scripts on both revisions:
 
