@@ -391,3 +391,15 @@ estimates.
      - 0
      - not signed off
      - `C4 to C6 <c4-c5-scratch-eco.rst>`_
+   * - S4
+     - all four
+     - ``make signoff`` from a clean checkout of ef1d351 (ECO of b1aad13):
+       SIGNOFF PASS at all four levels; narrowed level skew passes, base
+       flat timing misses (-6.1 ps)
+     - +10.3 / +2.5
+     - 0 / 0
+     - +3.0 / +7.4 (FF)
+     - 0 / 0
+     - 0 / 0
+     - 2,275 / 2,134
+     - `S4 <s4-make-signoff.rst>`_

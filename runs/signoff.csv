@@ -38,7 +38,7 @@ rme_top,hold_slack_ns,0.003003
 rme_top,max_delays_ns,10.8333
 rme_top,multicycles,3
 rme_top,period_ns,0.833333
-rme_top,power_mw,174.19
+rme_top,power_mw,174.195
 rme_top,setup_slack_ns,0.010322
 rme_top,synth_cells,10896
 rme_top,timed_endpoints,11964
@@ -50,12 +50,12 @@ rme_top_narrow,core_area_um2,61066.8
 rme_top_narrow,die_area_um2,62237.1
 rme_top_narrow,excepted_endpoints,64
 rme_top_narrow,exceptions,8
-rme_top_narrow,hold_slack_ns,0.00744
+rme_top_narrow,hold_slack_ns,0.007409
 rme_top_narrow,max_delays_ns,10.8333
 rme_top_narrow,multicycles,3
 rme_top_narrow,period_ns,0.833333
-rme_top_narrow,power_mw,173.783
-rme_top_narrow,setup_slack_ns,0.002578
+rme_top_narrow,power_mw,173.782
+rme_top_narrow,setup_slack_ns,0.00252
 rme_top_narrow,synth_cells,10896
 rme_top_narrow,timed_endpoints,11964
 rme_top_narrow,wire_length_um,312853

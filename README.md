@@ -13,34 +13,32 @@ it was.
 
 ![Routed base top, run S3 (make signoff from a clean checkout): west column, spine along the north edge, four partitions](runs/images/c3_rme_top_final_all.png)
 
-The design is **not signed off** as a whole, because two own scripts
-miss (below). One `make -j3 signoff SIGNOFF_FLAGS=--record` from a clean
-checkout of commit beba812 (run S3, `runs/s3-make-signoff.rst`) rebuilt
-both levels of both revisions to GDS and gave `SIGNOFF PASS rme_part`,
-`SIGNOFF PASS rme_part_narrow`, `SIGNOFF PASS rme_top` and `SIGNOFF PASS
-rme_top_narrow` (28 checks passed at each top, 27 at each partition). Its
-databases are those of the scratch runs before it (identical SHA-1 through
-the tops' routing), so the pictures of run C3 are its layouts. Of the own
-scripts, level skew misses on the narrowed top by one port register
-(+35.2 ps at SS against 30 ps) and flat timing misses hold at FF on the
-base's `lk_field` inputs (-6.4 ps); every other own script passes on both
-revisions. The ECO of commit b1aad13, after S3, fixes the first: in
-scratch run C4, from router databases identical to S3's, both tops sign
-off and all own timing scripts pass on the narrowed top. A `make signoff`
-of that commit has not been run. Open items stand in `signoff/pending`
-with their figures and causes.
+The design is **not signed off** as a whole, because one own script
+misses: flat timing, at FF on the base's `lk_field` inputs (-6.1 ps).
+One `make -j3 signoff SIGNOFF_FLAGS=--record` from a clean checkout of
+commit ef1d351 (run S4, `runs/s4-make-signoff.rst`, flow of b1aad13)
+rebuilt both levels of both revisions to GDS and gave `SIGNOFF PASS
+rme_part`, `SIGNOFF PASS rme_part_narrow`, `SIGNOFF PASS rme_top` and
+`SIGNOFF PASS rme_top_narrow` (28 checks passed at each top, 27 at each
+partition). The run before it (S3, commit beba812,
+`runs/s3-make-signoff.rst`) passed the same four levels and had the
+narrowed top's level skew miss as well. The ECO's port step in ps fixes
+that miss in S4. The tops' databases through routing are those of the
+scratch runs (identical SHA-1), so the pictures of run C3 are their
+layouts. Figures below name the run that made them. The open item stands in
+`signoff/pending` with its figure and cause.
 
 ## Targets and measured results
 
 | Target | Specification | Base | Narrowed |
 |---|---|---|---|
-| Setup at SS, after routing | slack at every corner | partition +13.2 ps; top +10.3 ps (S3) | partition +21.5 ps; top +2.6 ps (S3) |
+| Setup at SS, after routing | slack at every corner | partition +13.2 ps; top +10.3 ps (S3) | partition +21.5 ps; top +2.5 ps (S4; +2.6 ps in S3) |
 | Hold | slack at every corner | partition +12.7 ps; top +3.0 ps at FF (S3) | partition +6.0 ps; top +7.4 ps at FF (S3) |
 | Lookup rate | at least 1.19 G/s | 1.1905 G/s (bench `test=workload`) | same RTL |
 | Key to result | at most 20 cycles, constant | 17 (bench) | same RTL |
-| Port skew (sign-off, 5% of the period) | 41.7 ps `clk`, 83.3 ps `cfg_clk` | 31.0 ps and 25.5 ps, pass (S3); 27.9 ps and 25.5 ps (C4) | 32.2 ps and 35.2 ps, pass (S3); 29.4 ps and 28.8 ps (C4) |
-| Flops of both levels within 30 ps at SS and FF | own script `make level-skew` | copies within 11.6 ps, `cfg_clk` bridge +13.3 ps at SS and -16.4 ps at FF, port registers within 29.5 ps, pass (S3) | copies within 9.9 ps, bridge +9.6 ps at SS and -9.0 ps at FF, pass; port register `u_cfg.g_word[0].inject_word[17]` (`cfg_clk`) +35.2 ps at SS, fails (S3); passes in C4 (worst port register +29.4 ps) |
-| Flat timing, both modes at SS and FF | own script `make flat-timing` | func FF hold -6.4 ps on 31 `lk_field` inputs, shift -6.0 ps on 28, fails; the rest passes (S3); -6.1 ps on 19 (C4) | passes, FF hold +0.9 ps (S3, C4) |
+| Port skew (sign-off, 5% of the period) | 41.7 ps `clk`, 83.3 ps `cfg_clk` | 27.9 ps and 25.5 ps, pass (S4; 31.0 ps and 25.5 ps in S3) | 29.4 ps and 28.8 ps, pass (S4; 32.2 ps and 35.2 ps in S3) |
+| Flops of both levels within 30 ps at SS and FF | own script `make level-skew` | copies within 11.6 ps, `cfg_clk` bridge +13.3 ps at SS and -16.4 ps at FF, port registers within 29.5 ps, pass (S3) | copies within 9.9 ps, bridge +9.6 ps at SS and -9.0 ps at FF, pass; pass (S4, worst port register `u_events.ev_data[17]` +29.4 ps at SS); in S3 `u_cfg.g_word[0].inject_word[17]` (`cfg_clk`) missed at +35.2 ps |
+| Flat timing, both modes at SS and FF | own script `make flat-timing` | func FF hold -6.1 ps on 19 `lk_field` inputs, shift -5.5 ps on 17, fails; the rest passes (S4; -6.4 ps on 31 in S3) | passes, FF hold +0.9 ps (S3, S4) |
 | Partition views against flat timing | own script `make view-agreement`, 8 ps | SS hold 5.40 ps, setup 2.41 ps, pass (S3) | SS hold 4.41 ps, setup 3.57 ps, pass (S3) |
 | Static IR drop | 1.0% partition, 2.0% top, 3% summed | partition 0.61%, 0.50%; top 1.49% VDD, 1.96% VSS; sum 2.10%, 2.46% (S3) | partition 0.52%, 0.50%; top 1.49%, 1.97%; sum 2.01%, 2.47% (S3) |
 | Top drop at the requirements' macro powers | estimate | 0.74% VDD, 0.81% VSS (S3, `make ir-estimate`) | 0.67% VDD, 0.84% VSS (S3) |
@@ -65,31 +63,18 @@ Closed: specification, interface and integration notes for both revisions
 self-checking benches (`tb/`), constraints by level and mode
 (`constraints/`), both levels' flows with our own floorplan, power grid,
 scan, clock, repair and post-route ECO hooks (`flow/`), sign-off of all
-four levels from one `make signoff` of a clean checkout (run S3, commit
-beba812), with the pin comparison between revisions, scan shift through
-every chain, scan paths, four-state, the IR sum, the SLVT share, the
-floorplan checks and view agreement passing on both revisions, and the
-hand-off views of both revisions (`make handoff`, into
+four levels from one `make signoff` of a clean checkout (runs S3 and S4),
+level skew on both revisions (S4, narrowed; S3, base), the pin comparison
+between revisions, scan shift through every chain, scan paths,
+four-state, the IR sum, the SLVT share, the floorplan checks and view
+agreement passing on both revisions (S3), and the hand-off views of both
+revisions (`make handoff`, into
 `build/handoff/base` and `build/handoff/narrow`).
 
-Open (the first two items stand in `signoff/pending`):
+Open (the first item stands in `signoff/pending`):
 
-* Level skew (`level_clock_skew`, own script): passes on the base top in
-  S3 (copies within 11.6 ps, port registers within 29.5 ps). The narrowed
-  top misses by one port register at SS in S3,
-  `u_cfg.g_word[0].inject_word[17]` (`cfg_clk`) at +35.2 ps against
-  30 ps; sign-off's port skew limit for `cfg_clk` (83.3 ps) passes. The
-  ECO moved a port register only beyond 4.2% of its clock's period, which
-  is 70 ps for `cfg_clk`. Commit b1aad13 gives the ECO's port step a limit
-  of 25 ps for both clocks. Scratch run C4, from router databases identical
-  to S3's, then passes at +29.4 ps (`runs/c4-c5-scratch-eco.rst`). The item
-  stays open until a `make signoff` of that commit or a later one passes.
-  Earlier attempts: gated registers on their own leaves (T7), per-copy
-  delays and split leaves (T8, TN2), the complete port register list
-  (T11, TN5), flavour steps in the ECO (T12, TN6), and port register
-  leaves judged on both corners (T13, TN7).
 * Flat timing (`flat_timing`, own script): the base top misses hold at FF
-  by 6.4 ps on 31 `lk_field` inputs (S3) and by 6.1 ps on 19 in C4, where
+  by 6.1 ps on 19 `lk_field` inputs (S4 and C4; 6.4 ps on 31 in S3), where
   sign-off on the partitions' views passes. The narrowed top passes. The
   constraints time each input from the register nearest the mean clock
   arrival. Flat timing counts the 12,328 partition flops into that mean,
