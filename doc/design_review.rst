@@ -278,9 +278,9 @@ top-level bench ``tb/rme_tb.sv``, and the others are flow runs.
        net (the cause of T7's late command group).
      - Runs T7 and T8 (``clocks`` check: both port skews pass in T8,
        ``cfg_clk`` failed in T7); ``make level-skew``, which passes on the
-       base in S3 and misses on the narrowed top there by one ``cfg_clk``
-       port register (+35.2 ps at SS), passing in scratch run C4 with the
-       ECO's port step in ps
+       base in S3 and on the narrowed top in S4, with the ECO's port step
+       in ps (S3 missed there by one ``cfg_clk`` port register, +35.2 ps at
+       SS)
 
 Cases 29 to 35 come from a review of the narrowed revision's floorplan
 against the requirements and the specification, before its layout.
