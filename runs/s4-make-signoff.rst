@@ -18,9 +18,9 @@ installed command:
 ``record`` wrote the figures to the clone's ``runs/signoff.csv``, which is
 now the committed file. They differ from S3's only in the tops' power, in
 the narrowed top's slacks (setup +2.5 ps, hold +7.4 ps at FF) and in
-rounding. This record was written while the base revision's own scripts
-after flat timing and the hand-off step were still running. Their results
-are not given here.
+rounding. All 51 recorded steps had ended by 01:21: 50 with exit status 0,
+and ``flat_timing`` (base) with 2. The hand-off step was still running when
+this record was written.
 
 Repeatability
 -------------
@@ -53,15 +53,16 @@ Results
      - 35.2 ps, 1.96%, 174.2 mW
      - 37.9 ps, 1.97%, 173.8 mW
    * - ``make level-skew``
-     - not finished when this was written
+     - pass: worst port register ``u_action.res_rule[0]`` -27.9 ps at SS
      - pass: worst port register ``u_events.ev_data[17]`` +29.4 ps at
        SS, ``inject_word[17]`` +17.1 ps at FF
    * - ``make flat-timing``
      - **fails**: FF hold -6.1 ps on 19 ``lk_field`` inputs (func), -5.5
        ps on 17 (shift)
      - pass: FF hold +0.9 ps, SS setup +3.1 ps
-   * - scan shift, ``-fault`` twins so far
-     - not finished when this was written
+   * - scan shift and paths, IR sum, SLVT share, floorplan, view
+       agreement, four-state, every ``-fault`` twin
+     - pass (IR sum 2.10% VDD, 2.46% VSS; SLVT top 13.8%)
      - pass
 
 .. code-block:: text
