@@ -28,6 +28,10 @@
 # * the clock stages of a partition copy or of the cfg_clk bridge that lies
 #   more than TOP_ECO_LEVEL_SKEW ps from the clk mean at SS or FF take the
 #   flavour that moves it back;
+# * input paths that miss hold by the margin plus what flat timing's earlier
+#   reference at FF takes get slower data cells and then a slower capture
+#   register, where the path keeps TOP_ECO_INPUT_HOLD_SETUP_GUARD ps of
+#   setup;
 # * an input register that still misses hold, with the margin that flat
 #   timing's earlier reference at FF takes (TOP_PART_CLOCK_MEAN), gets its
 #   leaf's own clock stages a faster flavour while its hold rises and setup
@@ -41,7 +45,7 @@
 # net from the guides undid the repair: -64.1 to -134.2 ps in run T8E, and
 # -99.3 to -108.9 ps in run T9E, whose layout then failed sign-off's
 # routing, DRC and LVS checks. So this stage changes flavours alone.
-foreach name {TOP_ECO_HOLD_MARGIN TOP_ECO_SETUP_MARGIN TOP_ECO_HOLD_SETUP_GUARD TOP_ECO_PORT_SKEW TOP_ECO_LEVEL_SKEW TOP_PART_CLOCK_MEAN} {
+foreach name {TOP_ECO_HOLD_MARGIN TOP_ECO_SETUP_MARGIN TOP_ECO_HOLD_SETUP_GUARD TOP_ECO_INPUT_HOLD_SETUP_GUARD TOP_ECO_PORT_SKEW TOP_ECO_LEVEL_SKEW TOP_PART_CLOCK_MEAN} {
   if {![info exists ::env($name)]} {
     error "the ECO needs $name (flow/rme_top/rme_top.mk, config.mk)"
   }
@@ -74,11 +78,18 @@ set register_pins [register_clock_pins]
 report_state "router's database, extracted"
 
 set setup_swaps [setup_by_flavour $::env(TOP_ECO_HOLD_MARGIN) $::env(TOP_ECO_SETUP_MARGIN) 6]
-set hold_swaps [hold_by_flavour $::env(TOP_ECO_HOLD_MARGIN) $::env(TOP_ECO_HOLD_SETUP_GUARD) 4]
+set hold_swaps [hold_by_flavour $::env(TOP_ECO_HOLD_MARGIN) $::env(TOP_ECO_HOLD_SETUP_GUARD) \
+  $::env(TOP_ECO_HOLD_MARGIN) $::env(TOP_ECO_HOLD_SETUP_GUARD) 0 4]
 set macro_swaps [macro_hold_by_clock_flavour $::env(TOP_ECO_HOLD_MARGIN) $::env(TOP_ECO_SETUP_MARGIN)]
 set leaf_swaps [setup_by_clock_flavour $::env(TOP_ECO_HOLD_MARGIN) 8]
 set port_swaps [port_skew_by_flavour $::env(TOP_ECO_PORT_SKEW) $::env(TOP_ECO_HOLD_MARGIN) 12]
 set level_swaps [level_skew_by_flavour $::env(TOP_ECO_LEVEL_SKEW) $::env(TOP_ECO_SETUP_MARGIN) $::env(TOP_ECO_HOLD_MARGIN)]
+# Inputs again, once the copies have moved, to the margin beyond flat
+# timing's earlier reference at FF
+set input_hold_margin [expr {$::env(TOP_ECO_HOLD_MARGIN) + max(0.0, [flat_reference_shift fast])}]
+puts [format "ECO input paths held to %.1f ps" $input_hold_margin]
+set input_cell_swaps [hold_by_flavour -1e9 $::env(TOP_ECO_HOLD_SETUP_GUARD) \
+  $input_hold_margin $::env(TOP_ECO_INPUT_HOLD_SETUP_GUARD) 1 4]
 set input_swaps [input_hold_by_clock_flavour $::env(TOP_ECO_HOLD_MARGIN) $::env(TOP_ECO_SETUP_MARGIN)]
 # The hold steps may take setup down to zero (run TN7: +8.5 to +0.2 ps in
 # this stage's reading, which has read 3 to 4 ps above sign-off's), so
@@ -106,7 +117,7 @@ if {[bterm_boxes] ne $bterms_before} {
 if {[macro_places] ne $macros_before} {
   utl::error FLW 938 "ECO moved a macro or partition"
 }
-report_state "after $setup_swaps setup, $hold_swaps hold, $macro_swaps SRAM clock, $leaf_swaps leaf, $port_swaps port leaf, $level_swaps level, $input_swaps input leaf and $slew_swaps slew flavour swaps"
+report_state "after $setup_swaps setup, $hold_swaps hold, $macro_swaps SRAM clock, $leaf_swaps leaf, $port_swaps port leaf, $level_swaps level, $input_cell_swaps input path, $input_swaps input leaf and $slew_swaps slew flavour swaps"
 
 write_db $::env(RESULTS_DIR)/5_route.odb
 puts "ECO: wrote 5_route.odb for the finish stage"

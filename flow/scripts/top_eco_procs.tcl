@@ -235,12 +235,15 @@ proc endpoint_slack {pin delay} {
 }
 
 # Hold by flavour
-# Each path that misses hold by less than margin gets slower flavours on its
-# data cells, the launching register first, while the cell's own setup slack
-# stays above setup_guard and the design's setup slack gets no worse. Paths
-# from input ports count too, since the constraints are read here after the
-# extracted wires and their budgets follow the routed tree.
-proc hold_by_flavour {hold_margin setup_guard rounds} {
+# Each path that misses hold by less than its margin gets slower flavours on
+# its data cells, the launching register first, while the cell's own setup
+# slack stays above its guard and the design's setup slack gets no worse.
+# Paths from input ports count too, since the constraints are read here
+# after the extracted wires and their budgets follow the routed tree. They
+# have a margin and a guard of their own, and with capture set their
+# capture register comes last: SDFHx1 needs 3.7 to 4.8 ps of hold on a
+# falling D at FF in L flavour and 0.7 to 1.8 ps in R.
+proc hold_by_flavour {hold_margin setup_guard input_margin input_guard capture rounds} {
   set swaps 0
   for {set round 1} {$round <= $rounds} {incr round} {
     # Path objects do not survive a cell swap, so each path is read out
@@ -248,11 +251,15 @@ proc hold_by_flavour {hold_margin setup_guard rounds} {
     # so ports are told apart by name.
     set paths {}
     foreach path [find_timing_paths -path_delay min -group_path_count 1000 -endpoint_path_count 1 \
-        -slack_max $hold_margin] {
+        -slack_max [expr {max($hold_margin, $input_margin)}]] {
       set start [get_property $path startpoint]
-      if {[get_ports -quiet [get_full_name $start]] eq "" && ![is_register [get_cells -of_objects $start]]} {
+      set from_input [expr {[get_ports -quiet [get_full_name $start]] ne ""}]
+      if {!$from_input && ![is_register [get_cells -of_objects $start]]} {
         continue
       }
+      set margin [expr {$from_input ? $input_margin : $hold_margin}]
+      set guard [expr {$from_input ? $input_guard : $setup_guard}]
+      if {[get_property $path slack] >= $margin} continue
       set end [get_property $path endpoint]
       set end_name [get_full_name [get_cells -of_objects $end]]
       set cells {}
@@ -267,18 +274,21 @@ proc hold_by_flavour {hold_margin setup_guard rounds} {
           lappend cells $cell
         }
       }
-      lappend paths [list $end [get_property $path slack] $cells]
+      if {$from_input && $capture && [is_register [get_cells -of_objects $end]]} {
+        lappend cells [get_cells -of_objects $end]
+      }
+      lappend paths [list $end [get_property $path slack] $cells $margin $guard]
     }
     set progress 0
     foreach entry $paths {
-      lassign $entry end slack cells
+      lassign $entry end slack cells margin guard
       set setup_before [worst_slack max]
       foreach cell $cells {
-        if {[output_setup_slack $cell] < $setup_guard} continue
+        if {[hold_swap_setup $cell $end] < $guard} continue
         set old [swap_flavour $cell 1]
         if {$old eq ""} continue
         set new_slack [endpoint_slack $end min]
-        if {$new_slack <= $slack || [output_setup_slack $cell] < $setup_guard ||
+        if {$new_slack <= $slack || [hold_swap_setup $cell $end] < $guard ||
             [worst_slack max] < min($setup_before, 0.0)} {
           restore_master $cell $old
           continue
@@ -288,13 +298,22 @@ proc hold_by_flavour {hold_margin setup_guard rounds} {
         set slack $new_slack
         incr swaps
         set progress 1
-        if {$slack >= $hold_margin} break
+        if {$slack >= $margin} break
       }
     }
     if {!$progress} break
   }
   puts "ECO hold: $swaps flavour swaps"
   return $swaps
+}
+# Setup left to a cell that a hold swap slows: at its outputs, and for the
+# capture register also at the endpoint itself.
+proc hold_swap_setup {cell end} {
+  set slack [output_setup_slack $cell]
+  if {[get_full_name $cell] eq [get_full_name [get_cells -of_objects $end]]} {
+    set slack [expr {min($slack, [endpoint_slack $end max])}]
+  }
+  return $slack
 }
 
 # Setup by the capture clock's flavour
