@@ -242,7 +242,10 @@ proc endpoint_slack {pin delay} {
 # after the extracted wires and their budgets follow the routed tree. They
 # have a margin and a guard of their own, and with capture set their
 # capture register comes last: SDFHx1 needs 3.7 to 4.8 ps of hold on a
-# falling D at FF in L flavour and 0.7 to 1.8 ps in R.
+# falling D at FF in L flavour and 0.8 to 2.2 ps in SL, and 15.9 to 25.8 ps
+# of setup at SS in L and 12.3 to 23.0 ps in SL. The slower R flavour also
+# needs less hold but up to 36.5 ps of setup, and it left lk_field[3] and
+# three more inputs 1.2 ps short at flat timing (scratch run C7).
 proc hold_by_flavour {hold_margin setup_guard input_margin input_guard capture rounds} {
   set swaps 0
   for {set round 1} {$round <= $rounds} {incr round} {
@@ -285,11 +288,21 @@ proc hold_by_flavour {hold_margin setup_guard input_margin input_guard capture r
       set setup_before [worst_slack max]
       foreach cell $cells {
         if {[hold_swap_setup $cell $end] < $guard} continue
-        set old [swap_flavour $cell 1]
+        set step 1
+        set hold_before ""
+        if {[get_full_name $cell] eq [get_full_name [get_cells -of_objects $end]]} {
+          # The capture register takes the faster flavour: SDFHx1 needs less
+          # hold and less setup in SL than in L, and its faster clock to
+          # output must leave the design's worst hold where it was.
+          set step -1
+          set hold_before [worst_slack min]
+        }
+        set old [swap_flavour $cell $step]
         if {$old eq ""} continue
         set new_slack [endpoint_slack $end min]
         if {$new_slack <= $slack || [hold_swap_setup $cell $end] < $guard ||
-            [worst_slack max] < min($setup_before, 0.0)} {
+            [worst_slack max] < min($setup_before, 0.0) ||
+            ($hold_before ne "" && [worst_slack min] < $hold_before)} {
           restore_master $cell $old
           continue
         }
