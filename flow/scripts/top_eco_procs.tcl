@@ -241,11 +241,10 @@ proc endpoint_slack {pin delay} {
 # Paths from input ports count too, since the constraints are read here
 # after the extracted wires and their budgets follow the routed tree. They
 # have a margin and a guard of their own, and with capture set their
-# capture register comes last: SDFHx1 needs 3.7 to 4.8 ps of hold on a
-# falling D at FF in L flavour and 0.8 to 2.2 ps in SL, and 15.9 to 25.8 ps
-# of setup at SS in L and 12.3 to 23.0 ps in SL. The slower R flavour also
-# needs less hold but up to 36.5 ps of setup, and it left lk_field[3] and
-# three more inputs 1.2 ps short at flat timing (scratch run C7).
+# capture register comes last. Taken in the same round as the data cells,
+# its R flavour's setup left lk_field[3] and three more inputs 1.2 ps short
+# of hold at flat timing (scratch run C7), and SL alone left lk_field[12]
+# with 1.2 ps less hold than R (C8).
 proc hold_by_flavour {hold_margin setup_guard input_margin input_guard capture rounds} {
   set swaps 0
   for {set round 1} {$round <= $rounds} {incr round} {
@@ -286,30 +285,45 @@ proc hold_by_flavour {hold_margin setup_guard input_margin input_guard capture r
     foreach entry $paths {
       lassign $entry end slack cells margin guard
       set setup_before [worst_slack max]
+      set capture_name [get_full_name [get_cells -of_objects $end]]
+      set data_swaps 0
       foreach cell $cells {
+        set is_capture [expr {[get_full_name $cell] eq $capture_name}]
+        # The capture register moves only once its path's data cells can
+        # move no further, and then to R where the guard allows, else to SL.
+        # SDFHx1 needs 3.7 to 4.8 ps of hold on a falling D at FF in L,
+        # 0.7 to 1.8 ps in R and 0.8 to 2.2 ps in SL, and at SS up to
+        # 25.8 ps of setup in L, 36.5 ps in R and 23.0 ps in SL. The faster
+        # SL clock to output must leave the design's worst hold where it was.
+        if {$is_capture && $data_swaps > 0} break
         if {[hold_swap_setup $cell $end] < $guard} continue
-        set step 1
-        set hold_before ""
-        if {[get_full_name $cell] eq [get_full_name [get_cells -of_objects $end]]} {
-          # The capture register takes the faster flavour: SDFHx1 needs less
-          # hold and less setup in SL than in L, and its faster clock to
-          # output must leave the design's worst hold where it was.
-          set step -1
+        set steps 1
+        if {$is_capture} {
+          set steps {1 -1}
           set hold_before [worst_slack min]
         }
-        set old [swap_flavour $cell $step]
-        if {$old eq ""} continue
-        set new_slack [endpoint_slack $end min]
-        if {$new_slack <= $slack || [hold_swap_setup $cell $end] < $guard ||
-            [worst_slack max] < min($setup_before, 0.0) ||
-            ($hold_before ne "" && [worst_slack min] < $hold_before)} {
-          restore_master $cell $old
-          continue
+        set kept 0
+        foreach step $steps {
+          set old [swap_flavour $cell $step]
+          if {$old eq ""} continue
+          set new_slack [endpoint_slack $end min]
+          if {$new_slack <= $slack || [hold_swap_setup $cell $end] < $guard ||
+              [worst_slack max] < min($setup_before, 0.0) ||
+              ($is_capture && [worst_slack min] < $hold_before)} {
+            restore_master $cell $old
+            continue
+          }
+          set kept 1
+          break
         }
+        if {!$kept} continue
         puts [format "ECO hold: %s %s to %s, %s %.1f to %.1f ps" [get_full_name $cell] $old \
           [get_property $cell ref_name] [get_full_name $end] $slack $new_slack]
         set slack $new_slack
         incr swaps
+        if {!$is_capture} {
+          incr data_swaps
+        }
         set progress 1
         if {$slack >= $margin} break
       }
