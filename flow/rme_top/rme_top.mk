@@ -151,12 +151,14 @@ $(TOP_RESULTS)/5_3_fillcell.odb: $(TOP_RESULTS)/4_cts.odb flow/scripts/top_pre_g
 # paths then take slower data cells and capture registers once more, to
 # TOP_ECO_HOLD_MARGIN beyond flat timing's reference at FF, while each keeps
 # TOP_ECO_INPUT_HOLD_SETUP_GUARD ps of setup, the margin that the setup
-# swaps aim at. With the 30 ps guard of other hold swaps, the base's
-# lk_field[3] kept 38.5 ps of setup at SS and missed flat hold at FF by
-# 6.1 ps (run S4).
+# swaps aim at, and after the last setup pass down to
+# TOP_ECO_INPUT_HOLD_FINAL_GUARD ps, which this stage reads within 0.3 ps of
+# sign-off on the base (scratch run C7: 10.0 ps against 10.3 ps). With the
+# 30 ps guard of other hold swaps, the base's lk_field[3] kept 38.5 ps of
+# setup at SS and missed flat hold at FF by 6.1 ps (run S4).
 TOP_ECO_CORES ?= $(TOP_ROUTE_CORES)
 TOP_ECO_STEP = $(TOP_LATE_FLOW) run NUM_CORES=$(TOP_ECO_CORES) CORNERS="slow fast" \
-	TOP_ECO_HOLD_SETUP_GUARD=30 TOP_ECO_INPUT_HOLD_SETUP_GUARD=10 TOP_ECO_PORT_SKEW=25 TOP_ECO_LEVEL_SKEW=5 TOP_INPUT_HOLD_MARGIN=0 \
+	TOP_ECO_HOLD_SETUP_GUARD=30 TOP_ECO_INPUT_HOLD_SETUP_GUARD=10 TOP_ECO_INPUT_HOLD_FINAL_GUARD=5 TOP_ECO_PORT_SKEW=25 TOP_ECO_LEVEL_SKEW=5 TOP_INPUT_HOLD_MARGIN=0 \
 	TOP_PART_CLOCK_MEAN=$(abspath $(TOP_PART_CLOCK_MEAN))
 TOP_ECO_SCRIPTS = flow/scripts/top_eco.tcl flow/scripts/top_eco_procs.tcl flow/scripts/top_clock_procs.tcl \
 	constraints/rme_top/flow.sdc constraints/rme_top/common.sdc

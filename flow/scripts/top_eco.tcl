@@ -31,7 +31,8 @@
 # * input paths that miss hold by the margin plus what flat timing's earlier
 #   reference at FF takes get slower data cells and then a slower capture
 #   register, where the path keeps TOP_ECO_INPUT_HOLD_SETUP_GUARD ps of
-#   setup;
+#   setup, and after the last setup pass down to
+#   TOP_ECO_INPUT_HOLD_FINAL_GUARD ps;
 # * an input register that still misses hold, with the margin that flat
 #   timing's earlier reference at FF takes (TOP_PART_CLOCK_MEAN), gets its
 #   leaf's own clock stages a faster flavour while its hold rises and setup
@@ -45,7 +46,7 @@
 # net from the guides undid the repair: -64.1 to -134.2 ps in run T8E, and
 # -99.3 to -108.9 ps in run T9E, whose layout then failed sign-off's
 # routing, DRC and LVS checks. So this stage changes flavours alone.
-foreach name {TOP_ECO_HOLD_MARGIN TOP_ECO_SETUP_MARGIN TOP_ECO_HOLD_SETUP_GUARD TOP_ECO_INPUT_HOLD_SETUP_GUARD TOP_ECO_PORT_SKEW TOP_ECO_LEVEL_SKEW TOP_PART_CLOCK_MEAN} {
+foreach name {TOP_ECO_HOLD_MARGIN TOP_ECO_SETUP_MARGIN TOP_ECO_HOLD_SETUP_GUARD TOP_ECO_INPUT_HOLD_SETUP_GUARD TOP_ECO_INPUT_HOLD_FINAL_GUARD TOP_ECO_PORT_SKEW TOP_ECO_LEVEL_SKEW TOP_PART_CLOCK_MEAN} {
   if {![info exists ::env($name)]} {
     error "the ECO needs $name (flow/rme_top/rme_top.mk, config.mk)"
   }
@@ -95,6 +96,13 @@ set input_swaps [input_hold_by_clock_flavour $::env(TOP_ECO_HOLD_MARGIN) $::env(
 # this stage's reading, which has read 3 to 4 ps above sign-off's), so
 # setup gets a second pass on what they left.
 set setup_swaps [expr {$setup_swaps + [setup_by_flavour $::env(TOP_ECO_HOLD_MARGIN) $::env(TOP_ECO_SETUP_MARGIN) 6]}]
+# Input paths still short of that margin may spend their setup down to
+# TOP_ECO_INPUT_HOLD_FINAL_GUARD once the last setup repair is done, since
+# nothing after this gives it back: in scratch run C9, lk_field[5] kept
+# 18.9 ps of flat setup at SS with an SL capture register and missed flat
+# hold at FF by 0.5 ps, and R there gives 9.8 ps and +0.7 ps.
+set input_cell_swaps [expr {$input_cell_swaps + [hold_by_flavour -1e9 $::env(TOP_ECO_HOLD_SETUP_GUARD) \
+  $input_hold_margin $::env(TOP_ECO_INPUT_HOLD_FINAL_GUARD) 1 4]}]
 set slew_swaps [slew_by_flavour $::env(TOP_ECO_SETUP_MARGIN) $::env(TOP_ECO_HOLD_MARGIN)]
 
 foreach inst [$block getInsts] {

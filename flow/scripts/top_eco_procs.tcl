@@ -176,6 +176,20 @@ proc swap_flavour {cell step} {
   [sta::sta_to_db_inst $cell] swapMaster [[ord::get_db] findMaster $twin]
   return $old
 }
+# A swap straight to the named flavour, or nothing
+proc swap_to_flavour {cell flavour} {
+  set old [get_property $cell ref_name]
+  if {![regexp {^(.*_ASAP7_75t_)(SL|L|R)$} $old -> stem current] || $current eq $flavour} {
+    return ""
+  }
+  set step [expr {[lsearch $::flavour_order $flavour] - [lsearch $::flavour_order $current]}]
+  set twin [flavour_twin $old $step]
+  if {$twin eq ""} {
+    return ""
+  }
+  [sta::sta_to_db_inst $cell] swapMaster [[ord::get_db] findMaster $twin]
+  return $old
+}
 # The database's swap, not the resizer's replace_cell: after replace_cell in
 # a session with fillers placed, the timer read setup at -1213 ps where a
 # path report read -64 ps.
@@ -299,12 +313,16 @@ proc hold_by_flavour {hold_margin setup_guard input_margin input_guard capture r
         if {[hold_swap_setup $cell $end] < $guard} continue
         set steps 1
         if {$is_capture} {
-          set steps {1 -1}
+          set steps {R SL}
           set hold_before [worst_slack min]
         }
         set kept 0
         foreach step $steps {
-          set old [swap_flavour $cell $step]
+          if {$is_capture} {
+            set old [swap_to_flavour $cell $step]
+          } else {
+            set old [swap_flavour $cell $step]
+          }
           if {$old eq ""} continue
           set new_slack [endpoint_slack $end min]
           if {$new_slack <= $slack || [hold_swap_setup $cell $end] < $guard ||
