@@ -403,3 +403,57 @@ estimates.
      - 0 / 0
      - 2,275 / 2,134
      - `S4 <s4-make-signoff.rst>`_
+   * - C7
+     - both tops
+     - scratch: S4's router databases with the ECO's input pass (commit
+       22ce6da): sign-off PASS at both; base flat FF hold -1.2 ps
+     - +10.3 / +2.5
+     - 0 / 0
+     - +6.0 / +7.4 (FF)
+     - 0 / 0
+     - 0 / 0
+     - 2,275 / 2,134
+     - `C7 to C11 <c7-c11-scratch-eco.rst>`_
+   * - C8
+     - ``rme_top``
+     - scratch: C7 with the capture register to SL; flat FF hold -1.1 ps
+     - not signed off
+     - not signed off
+     - -1.1 (flat FF)
+     - 0
+     - 0
+     - 2,275
+     - `C7 to C11 <c7-c11-scratch-eco.rst>`_
+   * - C9
+     - ``rme_top``
+     - scratch: the register after its data cells, R else SL (commit
+       c232dc9); flat FF hold -0.5 ps on ``lk_field[5]``
+     - +9.8 (flat)
+     - 0
+     - -0.5 (flat FF)
+     - 0
+     - 0
+     - 2,275
+     - `C7 to C11 <c7-c11-scratch-eco.rst>`_
+   * - C10
+     - ``rme_top``
+     - scratch: C9 with a 5 ps guard, undone by the setup pass, stopped
+       after the ECO
+     - not signed off
+     - not signed off
+     - not run
+     - 0
+     - 0
+     - 2,275
+     - `C7 to C11 <c7-c11-scratch-eco.rst>`_
+   * - C11
+     - ``rme_top``
+     - scratch: C9 and a last 5 ps pass after the setup pass (commit
+       f83ddff); flat timing passes (FF hold +0.3 ps, SS setup +5.4 ps)
+     - +5.4 (flat)
+     - 0
+     - +0.3 (flat FF)
+     - 0
+     - 0
+     - 2,275
+     - `C7 to C11 <c7-c11-scratch-eco.rst>`_

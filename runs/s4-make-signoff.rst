@@ -19,8 +19,10 @@ installed command:
 now the committed file. They differ from S3's only in the tops' power, in
 the narrowed top's slacks (setup +2.5 ps, hold +7.4 ps at FF) and in
 rounding. All 51 recorded steps had ended by 01:21: 50 with exit status 0,
-and ``flat_timing`` (base) with 2. The hand-off step was still running when
-this record was written.
+and ``flat_timing`` (base) with 2. The hand-off step that follows was
+stopped at 01:21 when the working session ended: it had written the base
+partition's views and the base top's LEF and SS and TT Liberty, and was
+not run again. S3's hand-off step was complete.
 
 Repeatability
 -------------
