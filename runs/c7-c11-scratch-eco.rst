@@ -120,10 +120,12 @@ C7 ran sign-off on both tops and every own timing script. ``SIGNOFF PASS
 rme_top`` (29 passed, setup +10.3 ps, hold +6.0 ps) and ``SIGNOFF PASS
 rme_top_narrow``. Level skew and view agreement passed on both, and flat
 timing passed on the narrowed top, whose input paths met their 5.0 ps
-margin before the pass and took no swap. C8 to C11 were judged by flat
-timing alone. C8 was run in the func mode at FF only, and C10 not at all.
-The sign-off figures of this flow are those of the clean run that follows
-these scratch runs.
+margin before the pass and took no swap. C11 ran the same checks on the
+base top: ``SIGNOFF PASS rme_top`` (29 passed, setup +10.3 ps, hold
++6.0 ps), and level skew (copies within 11.6 ps at FF), view agreement
+(SS hold 5.40 ps, setup 2.41 ps) and flat timing in both modes at both
+corners all passed. C8 and C9 were judged by flat timing alone, C8 in the
+func mode at FF only, and C10 not at all.
 
 What it leaves
 --------------

@@ -449,10 +449,11 @@ estimates.
    * - C11
      - ``rme_top``
      - scratch: C9 and a last 5 ps pass after the setup pass (commit
-       f83ddff); flat timing passes (FF hold +0.3 ps, SS setup +5.4 ps)
-     - +5.4 (flat)
+       f83ddff): sign-off PASS; flat timing passes (FF hold +0.3 ps, SS
+       setup +5.4 ps), level skew and view agreement pass
+     - +10.3
      - 0
-     - +0.3 (flat FF)
+     - +6.0 (FF); flat +0.3
      - 0
      - 0
      - 2,275
