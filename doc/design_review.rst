@@ -229,9 +229,10 @@ top-level bench ``tb/rme_tb.sv``, and the others are flow runs.
        the spine. Their arcs from ``clk`` and their checks are tabled by the
        clock pin's slew as well, since a copy behind a BUFx2 last buffer
        read hold 15 ps better on views written at 12 ps alone (run T8).
-     - The comparison in run T6's record; ``make flat-timing``; ``make
-       view-agreement`` on T8's sign-off outputs with the tabled views
-       (4.67 ps at SS hold, limit 8 ps)
+     - The comparison in run T6's record; ``make flat-timing``, which
+       passes whole on both revisions in run S5; ``make view-agreement`` on
+       T8's sign-off outputs with the tabled views (4.67 ps at SS hold,
+       limit 8 ps)
    * - 24
      - The action SRAM and counter files were clocked from above a leaf of
        the register tree and arrived 50 ps after the register mean, so the

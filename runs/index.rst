@@ -458,3 +458,15 @@ estimates.
      - 0
      - 2,275
      - `C7 to C11 <c7-c11-scratch-eco.rst>`_
+   * - S5
+     - all four
+     - ``make signoff`` from a clean checkout of f83ddff (the ECO's input
+       pass): SIGNOFF PASS at all four levels and every own script passes;
+       base flat FF hold +0.3 ps
+     - +10.3 / +2.5
+     - 0 / 0
+     - +6.0 / +7.4 (FF)
+     - 0 / 0
+     - 0 / 0
+     - 2,275 / 2,134
+     - `S5 <s5-make-signoff.rst>`_

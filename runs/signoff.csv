@@ -34,12 +34,12 @@ rme_top,core_area_um2,65696.5
 rme_top,die_area_um2,66928.8
 rme_top,excepted_endpoints,64
 rme_top,exceptions,8
-rme_top,hold_slack_ns,0.003003
+rme_top,hold_slack_ns,0.005995
 rme_top,max_delays_ns,10.8333
 rme_top,multicycles,3
 rme_top,period_ns,0.833333
-rme_top,power_mw,174.195
-rme_top,setup_slack_ns,0.010322
+rme_top,power_mw,174.182
+rme_top,setup_slack_ns,0.010287
 rme_top,synth_cells,10896
 rme_top,timed_endpoints,11964
 rme_top,wire_length_um,328694

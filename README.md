@@ -13,32 +13,30 @@ it was.
 
 ![Routed base top, run S3 (make signoff from a clean checkout): west column, spine along the north edge, four partitions](runs/images/c3_rme_top_final_all.png)
 
-The design is **not signed off** as a whole, because one own script
-misses: flat timing, at FF on the base's `lk_field` inputs (-6.1 ps).
-One `make -j3 signoff SIGNOFF_FLAGS=--record` from a clean checkout of
-commit ef1d351 (run S4, `runs/s4-make-signoff.rst`, flow of b1aad13)
-rebuilt both levels of both revisions to GDS and gave `SIGNOFF PASS
-rme_part`, `SIGNOFF PASS rme_part_narrow`, `SIGNOFF PASS rme_top` and
-`SIGNOFF PASS rme_top_narrow` (28 checks passed at each top, 27 at each
-partition). The run before it (S3, commit beba812,
-`runs/s3-make-signoff.rst`) passed the same four levels and had the
-narrowed top's level skew miss as well. The ECO's port step in ps fixes
-that miss in S4. The tops' databases through routing are those of the
-scratch runs (identical SHA-1), so the pictures of run C3 are their
-layouts. Figures below name the run that made them. The open item stands in
-`signoff/pending` with its figure and cause.
+The design is **signed off**. One `make -j3 signoff SIGNOFF_FLAGS=--record`
+from a clean checkout of commit f83ddff (run S5,
+`runs/s5-make-signoff.rst`) rebuilt both levels of both revisions to GDS,
+gave `SIGNOFF PASS rme_part`, `SIGNOFF PASS rme_part_narrow`, `SIGNOFF PASS
+rme_top` and `SIGNOFF PASS rme_top_narrow` (28 checks passed at each top,
+27 at each partition), and every own script passed. The runs before it (S3,
+commit beba812, and S4, commit ef1d351) passed the same four levels, and
+base flat timing missed at FF by 6.4 and 6.1 ps. The ECO's input pass of
+f83ddff (scratch runs C7 to C11, `runs/c7-c11-scratch-eco.rst`) closed
+that miss with 0.3 ps to spare. The tops' databases through routing are
+those of the scratch runs (identical SHA-1), so the pictures of run C3 are
+their layouts. Figures below name the run that made them.
 
 ## Targets and measured results
 
 | Target | Specification | Base | Narrowed |
 |---|---|---|---|
-| Setup at SS, after routing | slack at every corner | partition +13.2 ps; top +10.3 ps (S3) | partition +21.5 ps; top +2.5 ps (S4; +2.6 ps in S3) |
-| Hold | slack at every corner | partition +12.7 ps; top +3.0 ps at FF (S3) | partition +6.0 ps; top +7.4 ps at FF (S3) |
+| Setup at SS, after routing | slack at every corner | partition +13.2 ps; top +10.3 ps (S3, S5) | partition +21.5 ps; top +2.5 ps (S4; +2.6 ps in S3) |
+| Hold | slack at every corner | partition +12.7 ps; top +6.0 ps at FF (S5; +3.0 ps in S3 and S4) | partition +6.0 ps; top +7.4 ps at FF (S3) |
 | Lookup rate | at least 1.19 G/s | 1.1905 G/s (bench `test=workload`) | same RTL |
 | Key to result | at most 20 cycles, constant | 17 (bench) | same RTL |
 | Port skew (sign-off, 5% of the period) | 41.7 ps `clk`, 83.3 ps `cfg_clk` | 27.9 ps and 25.5 ps, pass (S4; 31.0 ps and 25.5 ps in S3) | 29.4 ps and 28.8 ps, pass (S4; 32.2 ps and 35.2 ps in S3) |
 | Flops of both levels within 30 ps at SS and FF | own script `make level-skew` | copies within 11.6 ps, `cfg_clk` bridge +13.3 ps at SS and -16.4 ps at FF, port registers within 29.5 ps, pass (S3) | copies within 9.9 ps, bridge +9.6 ps at SS and -9.0 ps at FF, pass; pass (S4, worst port register `u_events.ev_data[17]` +29.4 ps at SS); in S3 `u_cfg.g_word[0].inject_word[17]` (`cfg_clk`) missed at +35.2 ps |
-| Flat timing, both modes at SS and FF | own script `make flat-timing` | func FF hold -6.1 ps on 19 `lk_field` inputs, shift -5.5 ps on 17, fails; the rest passes (S4; -6.4 ps on 31 in S3) | passes, FF hold +0.9 ps (S3, S4) |
+| Flat timing, both modes at SS and FF | own script `make flat-timing` | passes: func FF hold +0.3 ps on `lk_field[12]`, SS setup +5.4 ps (S5; FF hold -6.1 ps in S4) | passes, FF hold +0.9 ps, SS setup +3.1 ps (S3, S4, S5) |
 | Partition views against flat timing | own script `make view-agreement`, 8 ps | SS hold 5.40 ps, setup 2.41 ps, pass (S3) | SS hold 4.41 ps, setup 3.57 ps, pass (S3) |
 | Static IR drop | 1.0% partition, 2.0% top, 3% summed | partition 0.61%, 0.50%; top 1.49% VDD, 1.96% VSS; sum 2.10%, 2.46% (S3) | partition 0.52%, 0.50%; top 1.49%, 1.97%; sum 2.01%, 2.47% (S3) |
 | Top drop at the requirements' macro powers | estimate | 0.74% VDD, 0.81% VSS (S3, `make ir-estimate`) | 0.67% VDD, 0.84% VSS (S3) |
@@ -63,7 +61,8 @@ Closed: specification, interface and integration notes for both revisions
 self-checking benches (`tb/`), constraints by level and mode
 (`constraints/`), both levels' flows with our own floorplan, power grid,
 scan, clock, repair and post-route ECO hooks (`flow/`), sign-off of all
-four levels from one `make signoff` of a clean checkout (runs S3 and S4),
+four levels from one `make signoff` of a clean checkout (runs S3 to S5),
+flat timing on both revisions (S5),
 level skew on both revisions (S4, narrowed; S3, base), the pin comparison
 between revisions, scan shift through every chain, scan paths,
 four-state, the IR sum, the SLVT share, the floorplan checks and view
@@ -71,25 +70,15 @@ agreement passing on both revisions (S3), and the hand-off views of both
 revisions (`make handoff`, into
 `build/handoff/base` and `build/handoff/narrow`).
 
-Open (the first item stands in `signoff/pending`):
+Open: nothing stands in `signoff/pending`. Noticed and left as it is:
 
-* Flat timing (`flat_timing`, own script): the base top misses hold at FF
-  by 6.1 ps on 19 `lk_field` inputs (S4 and C4; 6.4 ps on 31 in S3), where
-  sign-off on the partitions' views passes. The narrowed top passes. The
-  constraints time each input from the register nearest the mean clock
-  arrival. Flat timing counts the 12,328 partition flops into that mean,
-  and the copies' clock paths scale from SS to FF otherwise than the top's
-  register tree, 10 to 12 ps before the top's mean at FF and 3 to 5 ps
-  after it at SS. Flat timing's reference therefore lies 9.4 ps earlier at
-  FF. The worst path, `lk_field[3]`, keeps 38.5 ps of setup at SS (C4),
-  but a flavour step costs it more setup at SS than it gains hold at FF. Attempts: the
-  ECO's input hold step (C2, -21.3 to -14.9 ps), the copies balanced again
-  after the port branches (C3, -10.6 ps), the ECO's level step at 5 ps
-  (C3E and S3, -6.4 ps), the input hold margin raised by the estimated
-  shift of the reference (C4, -6.1 ps), and the data-cell hold step with
-  that margin (C5, +1.1 ps on six inputs, not kept), and SL delay cells on
-  the input paths at global route (C6: hold at FF +12.7 ps, but setup at SS
-  -13.6 ps on the same inputs once routed, not kept).
+* Base flat hold at FF passes by 0.3 ps, on the `lk_field` inputs, whose
+  worst paths now have every data cell in the slowest flavour (S5). Their
+  clock comes over a 128 um wire from the spine whose delay does not scale
+  from SS to FF as the cells do, and the global route stage read their
+  setup at SS 23 ps below the routed top (C7 to C11). A change that moves
+  the clock of the west leaves or of the partition copies can undo the
+  pass.
 * `make flat-timing-fault` and `make level-skew-fault` can not tell a
   failed check from one that could not run by exit status, since both
   scripts exit with 1 in either case. Each twin then looks for the line that
@@ -126,7 +115,9 @@ register limit of 30 ps at SS, missed by one register per top (+34.5 ps in
 the base, +41.9 ps in the narrowed top, where sign-off's port skew limits
 of 41.7 and 83.3 ps pass), after five attempts listed in `signoff/pending`.
 `make signoff` had not been run as one command from a clean checkout at
-the release; runs S1 and S3 came after it (`runs/s1-make-signoff.rst`, `runs/s3-make-signoff.rst`).
+the release; runs S1 and S3 to S5 came after it (`runs/s1-make-signoff.rst`, `runs/s3-make-signoff.rst`).
+Run S5 (commit f83ddff) is the first to pass every level and every own
+script from one `make signoff`; no release has been made from it.
 
 ## Tools
 
