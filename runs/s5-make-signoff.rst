@@ -18,7 +18,8 @@ the installed command:
 ``record`` wrote the figures to the clone's ``runs/signoff.csv``, which is
 now the committed file.
 
-They differ from S4's only in the base top's hold slack and in rounding.
+They differ from S4's only in the base top's slacks (hold +6.0 ps, setup
++10.3 ps as before to 0.1 ps) and power (174.18 mW).
 All 51 recorded steps ended by 07:03 with exit status 0, the fault twins
 included. The hand-off step was still running when this record was
 written.
