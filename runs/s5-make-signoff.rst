@@ -18,11 +18,12 @@ the installed command:
 ``record`` wrote the figures to the clone's ``runs/signoff.csv``, which is
 now the committed file.
 
-They differ from S4's only in the base top's slacks (hold +6.0 ps, setup
-+10.3 ps as before to 0.1 ps) and power (174.18 mW).
-All 51 recorded steps ended by 07:03 with exit status 0, the fault twins
-included. The hand-off step was still running when this record was
-written.
+They differ from S4's only in the base top's hold slack (+6.0 ps) and in
+the last digits of its setup slack and power. All 51 recorded steps ended
+with exit status 0, the fault twins included. The hand-off step then
+wrote the twelve views of each level and revision (GDS, LEF, netlist,
+Liberty and SPEF at three corners, SDC of both modes and the pin table),
+and ``make signoff`` ended with exit status 0 at 07:04.
 
 Repeatability
 -------------
