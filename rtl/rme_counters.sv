@@ -19,7 +19,7 @@ module rme_counters (
   input  logic        access_bytes,
   input  logic [7:0]  access_index,
   input  logic [63:0] access_wdata,
-  output logic        access_rdata_valid,
+  output logic        access_done,
   output logic [63:0] access_rdata
 );
 
@@ -85,6 +85,7 @@ module rme_counters (
   logic        s19_write_packets;
   logic        s19_write_bytes;
   logic        s19_read;
+  logic        s19_write;
   logic        s19_read_bytes;
   logic        s19_clk;
   logic [63:0] s20_packets;
@@ -229,10 +230,13 @@ module rme_counters (
     s19_write_packets <= s18_result | (s18_write & ~s18_bytes);
     s19_write_bytes <= s18_result | (s18_write & s18_bytes);
     s19_read <= ~s18_result & ~s18_write;
+    s19_write <= s18_write;
     s19_read_bytes <= s18_bytes;
   end
 
-  assign access_rdata_valid = s19_valid & s19_read;
+  // An engine access is done in cycle 19, when a read has its data and a
+  // write reaches the register file at the edge that ends the cycle.
+  assign access_done = s19_valid & (s19_read | s19_write);
   assign access_rdata = s19_read_bytes ? s19_bytes : s19_packets;
 
   // Cycle 20 keeps the sums that the files took at the last edge, because the

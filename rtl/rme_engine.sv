@@ -5,7 +5,9 @@
 // next two for a bitmap write. Words are encoded and masked when the command
 // is accepted, so registers alone drive the access bus along the spine. We
 // follow the slot down the pipeline, and the command completes when the slot
-// returns to the west column or the counters hand back their snapshot.
+// returns to the west column, when the action stage hands back its entry, or
+// when the counters have read or written the entry. The slot's bit ends with
+// its command, so that a slot acts only for the command that issued it.
 module rme_engine
   import rme_pkg::*;
 (
@@ -76,13 +78,13 @@ module rme_engine
   input  logic         action_corrected,
   input  logic         action_uncorrectable,
 
-  // counters, cycle 16
+  // counters, out in cycle 16, done in cycle 19
   output logic         counter_valid,
   output logic         counter_write,
   output logic         counter_bytes,
   output logic [7:0]   counter_index,
   output logic [63:0]  counter_wdata,
-  input  logic         counter_rdata_valid,
+  input  logic         counter_done,
   input  logic [63:0]  counter_rdata
 );
 
@@ -250,7 +252,12 @@ module rme_engine
       part_slot_q <= '0;
       stage_q <= '0;
     end else begin
-      stage_q <= {stage_q[15:1], issue_last};
+      // A command is taken in the cycle after it completes, so its slot's
+      // bit must not go on down the pipeline under the next command.
+      if (done)
+        stage_q <= '0;
+      else
+        stage_q <= {stage_q[15:1], issue_last};
       case (phase_q)
         IDLE: begin
           if (accept) begin
@@ -311,10 +318,9 @@ module rme_engine
         done_data = {94'd0, action_rdata};
         done_corrected = action_corrected;
         done_uncorrectable = action_uncorrectable;
-      end else if (write_q) begin
-        done = stage_q[16];
       end else begin
-        done = counter_rdata_valid;
+        // a counter write is done once the register file has taken it
+        done = counter_done;
         done_data = {64'd0, counter_rdata};
       end
     end

@@ -362,7 +362,7 @@ module rme_top
   logic         counter_bytes;
   logic [7:0]   counter_index;
   logic [63:0]  counter_wdata;
-  logic         counter_rdata_valid;
+  logic         counter_done;
   logic [63:0]  counter_rdata;
 
   rme_engine u_engine (
@@ -425,7 +425,7 @@ module rme_top
     .counter_bytes       (counter_bytes),
     .counter_index       (counter_index),
     .counter_wdata       (counter_wdata),
-    .counter_rdata_valid (counter_rdata_valid),
+    .counter_done        (counter_done),
     .counter_rdata       (counter_rdata)
   );
 
@@ -494,7 +494,7 @@ module rme_top
     .access_bytes      (counter_bytes),
     .access_index      (counter_index),
     .access_wdata      (counter_wdata),
-    .access_rdata_valid(counter_rdata_valid),
+    .access_done       (counter_done),
     .access_rdata      (counter_rdata)
   );
 
