@@ -73,7 +73,9 @@
       "+test=core_reset",
       "+test=cfg_reset",
       "+test=events",
-      "+test=registers"
+      "+test=registers",
+      "+test=handover",
+      "+test=abort_window"
     ],
     "timescale": "1ns/1ps"
   },

@@ -157,6 +157,8 @@ package rme_bench_seq_pkg;
   int          op_cands[$];
   int          op_old_max[int];
   int          op_new_min[int];
+  // idle-slot epoch from which lookups must see a command's new word, where the test knows its slot
+  int          op_split[int];
 
   // counter model: value at a lookup boundary, plus the entries of later results
   longint unsigned cnt_base [2][256];
@@ -362,6 +364,16 @@ package rme_bench_seq_pkg;
         if (!result_is(r.x0))
           fail($sformatf("key %h: expected %s, seen rule %0d action %h fallback %0d", r.key,
                          expect_text(r.x0), res_rule, res_action, res_fallback));
+      end else if (op_split.exists(r.op)) begin
+        bit later;
+        string side;
+        later = r.epoch >= op_split[r.op];
+        side = later ? "new" : "old";
+        if (!result_is(later ? r.x1 : r.x0))
+          fail({$sformatf("key %h after %0d idle slots, command in idle slot %0d: expected the %s word, ", r.key,
+                          r.epoch, op_split[r.op], side),
+                $sformatf("%s, seen rule %0d action %h fallback %0d", expect_text(later ? r.x1 : r.x0), res_rule,
+                          res_action, res_fallback)});
       end else if (result_is(r.x0)) begin
         if (!op_old_max.exists(r.op) || op_old_max[r.op] < r.epoch)
           op_old_max[r.op] = r.epoch;
@@ -3354,6 +3366,355 @@ package rme_bench_seq_pkg;
                        total_drops, seventh_written));
     endtask
 
+    // ---------------------------------------------------------------------------
+    // Commands that follow a scrub read
+    // ---------------------------------------------------------------------------
+
+    // Presents the slots from the next edge on, ahead of the stream; first is that edge.
+    static task queue_slots(slot_t slots[$], output longint first);
+      @(rise_ev);
+      if (lk_q.size() != 0)
+        fail("bench: slots queued behind other slots");
+      first = edge_n + 1;
+      foreach (slots[i])
+        lk_q.push_back(slots[i]);
+    endtask
+
+    static function slot_t lookup_slot(logic [63:0] key);
+      return '{1'b1, key, 14'($urandom)};
+    endfunction
+
+    // Lookups run at full rate, so the engine holds the scrubber's read of a partition word
+    // while the write command waits behind it. We then open one idle slot for the read and a
+    // second one gap edges later. The command is taken in the cycle after the read completes
+    // at stage 12, so from a gap of 14 on the second idle slot is the command's own. Every
+    // lookup before it must see the old action or count, every one after it the new.
+    static task handover_write(int mem, int gap, int entry, logic [63:0] key_hit, logic [63:0] key_other);
+      slot_t slots [$];
+      longint first;
+      logic [26:0] action;
+      longint unsigned count;
+      int which;
+
+      which = mem == MEM_BYTES ? BYTES : PACKETS;
+      stream_keys = '{key_hit, key_hit, key_other};
+      stream_start(1, 0);
+      cycles(40);
+
+      // command waiting behind the scrub read
+      if (mem == MEM_ACTION) begin
+        action = 27'($urandom);
+        set_data({101'd0, action});
+        ovr_kind = OVR_ACTION;
+        ovr_entry = entry;
+        ovr_action = action;
+        op_begin(OP_TABLE);
+      end else begin
+        count = {32'($urandom_range(0, 255)), $urandom};
+        set_data({64'd0, count});
+        op_begin(OP_COUNTER_WRITE);
+      end
+      wait_engine_idle();
+      op_split[op_active] = idle_count + 2;
+      cmd_start(mem, 0, entry, 1'b1);
+
+      // read slot, command slot
+      slots.push_back('{1'b0, 64'd0, 14'd0});
+      for (int i = 1; i < gap; i++)
+        slots.push_back(lookup_slot(rand_range(0, 3) == 0 ? key_other : key_hit));
+      slots.push_back('{1'b0, 64'd0, 14'd0});
+      for (int i = 0; i < 30; i++)
+        slots.push_back(lookup_slot(rand_range(0, 3) == 0 ? key_other : key_hit));
+      queue_slots(slots, first);
+      wait_engine_idle();
+      op_end();
+      op_split.delete();
+      if (op_cands.size() != 2)
+        fail($sformatf("bench: %0d idle slots during a command that follows a scrub read", op_cands.size()));
+      else if (mem != MEM_ACTION) begin
+        cnt_base[which][entry] = count;
+        cnt_base_seq[which][entry] = op_cands[1];
+        cnt_known[which][entry] = 1'b1;
+      end
+
+      // every count of the entry
+      while (lk_q.size() != 0)
+        @(rise_ev);
+      drain();
+      counter_check(PACKETS, entry);
+      counter_check(BYTES, entry);
+    endtask
+
+    // A software read chosen at random over every memory, with the word's check outcome.
+    static task handover_read(site_t planted [$], int tracked [$]);
+      int choice;
+      int mem;
+      int part;
+      int index;
+      choice = rand_range(0, 9);
+      if (choice < 3) begin
+        site_t s;
+        s = planted[rand_range(0, planted.size() - 1)];
+        tbl_read_check(s.mem, s.part, s.index);
+      end else if (choice < 5) begin
+        tbl_read_check(MEM_ACTION, 0, rand_range(0, 255));
+      end else if (choice < 6) begin
+        counter_check(rand_range(0, 1), tracked[rand_range(0, tracked.size() - 1)]);
+      end else begin
+        mem = rand_range(MEM_NODE, MEM_BM_HIGH);
+        part = rand_range(0, 3);
+        index = rand_range(0, mem == MEM_NODE ? 20 : (mem == MEM_LEAF ? 63 : 255));
+        tbl_read_check(mem, part, index);
+      end
+    endtask
+
+    // Scrubber off and back at its first word, by a core reset with nothing in flight.
+    static task scrubber_restart();
+      set_ctrl(32'h2);
+      cycles(40);
+      core_reset_pulse(4);
+      while (edge_n + 1 < core_accept_from)
+        @(rise_ev);
+      scrub_next_pos = 0;
+    endtask
+
+    // Reads a range of words back after a scrub and reports every word that differs from
+    // the planted image as the scrubber should have left it.
+    static task scrub_readback(int mem, int part, int first_index, int last_index);
+      string wrong;
+      int count;
+      wrong = "";
+      count = 0;
+      for (int i = first_index; i <= last_index; i++) begin
+        ecc_check_t c;
+        logic [127:0] seen;
+        logic [31:0] status;
+        wait_engine_idle();
+        cmd_start(mem, part, i, 1'b0);
+        read_flags_known = 1'b0;
+        wait_engine_idle();
+        rdata_read(seen);
+        reg_read(REG_STATUS, status);
+        c = ecc_check(shadow_word(mem, part, i), mem_k(mem), mem_r(mem));
+        if (seen != (c.word & code_mask(mem)) || status[2] != c.corrected || status[3] != c.uncorrectable) begin
+          count++;
+          if (count <= 4)
+            wrong = {wrong, $sformatf(" word %0d reads %h corrected %0d uncorrectable %0d, expected %h %0d %0d;", i,
+                                      seen, status[2], status[3], c.word & code_mask(mem), c.corrected,
+                                      c.uncorrectable)};
+        end
+      end
+      if (count != 0)
+        fail($sformatf("after the scrub, %0d of memory %0d partition %0d words %0d to %0d differ:%s", count, mem,
+                       part, first_index, last_index, wrong));
+      read_flags_known = 1'b0;
+    endtask
+
+    static task test_handover();
+      logic [63:0] k_r;
+      logic [63:0] k_s;
+      logic [63:0] k_miss;
+      int tracked [$];
+      site_t planted [$];
+      int leaves [$];
+      int reads;
+
+      // four rules with disjoint keys
+      rules_clear();
+      rule_set(3, 16'd100, 16'd199, 16'd0, 16'hffff, 16'd0, 16'hffff, 16'd0, 16'hffff);
+      rule_set(77, 16'd200, 16'd299, 16'd0, 16'hffff, 16'd0, 16'hffff, 16'd0, 16'hffff);
+      rule_set(150, 16'd300, 16'd399, 16'd0, 16'hffff, 16'd0, 16'hffff, 16'd0, 16'hffff);
+      rule_set(RULES - 1, 16'd400, 16'd499, 16'd0, 16'hffff, 16'd0, 16'hffff, 16'd0, 16'hffff);
+      for (int e = 0; e < 256; e++)
+        act_data[e] = 27'($urandom);
+      load_tables(1'b1);
+      k_r = {48'h0123_4567_89ab, 16'd150};
+      k_s = {48'hfedc_ba98_7654, 16'd250};
+      k_miss = {48'h0, 16'd50};
+      tracked = '{3, 77, 150, RULES - 1, 254};
+      counters_clear(tracked);
+
+      // action and counter writes behind a scrub read
+      set_ctrl(32'h3);
+      for (int gap = 14; gap <= 18; gap++) begin
+        handover_write(MEM_ACTION, gap, 3, k_r, k_s);
+        handover_write(MEM_PACKETS, gap, 3, k_r, k_miss);
+        handover_write(MEM_BYTES, gap, 3, k_r, k_s);
+      end
+      stream_keys.delete();
+      counters_check_all();
+
+      // Reads while the scrubber runs. We plant errors only in partition 3 and the action
+      // table, which the scrubber does not reach in this phase, so no write-back races the
+      // check bits that a read expects.
+      scrubber_restart();
+      for (int n = 0; n < 12; n++) begin
+        site_t s;
+        s.mem = rand_range(0, 4) == 0 ? MEM_ACTION : rand_range(MEM_NODE, MEM_BM_HIGH);
+        s.part = s.mem == MEM_ACTION ? 0 : 3;
+        s.index = rand_range(0, s.mem == MEM_NODE ? 20 : (s.mem == MEM_LEAF ? 63 : 255));
+        plant(s.mem, s.part, s.index, n % 3 == 0 ? 2 : 1);
+        planted.push_back(s);
+      end
+      wait_engine_idle();
+      scrub_check_on = 1'b1;
+      set_ctrl(32'h3);
+      reads = reads_checked;
+      for (int n = 0; n < 150; n++) begin
+        cycles(rand_range(0, 30));
+        handover_read(planted, tracked);
+      end
+      if (reads_checked - reads < 100)
+        fail($sformatf("bench: only %0d table reads while the scrubber ran", reads_checked - reads));
+      foreach (planted[n])
+        restore(planted[n].mem, planted[n].part, planted[n].index);
+      wait_engine_idle();
+
+      // write-backs behind software commands: every corrected leaf rewritten in place
+      scrubber_restart();
+      for (int l = 9; l <= 39; l += 2) begin
+        plant(MEM_LEAF, 0, l, 1);
+        leaves.push_back(scrub_position(0, MEM_LEAF, l));
+      end
+      wait_engine_idle();
+      set_ctrl(32'h3);
+      scrub_events_seen = 0;
+      for (int n = 0; n < 400 && !planted_all_clean(leaves); n++) begin
+        cycles(rand_range(0, 12));
+        if (rand_range(0, 2) == 0)
+          tbl_read_check(MEM_ACTION, 0, rand_range(0, 255));
+        else
+          counter_check(rand_range(0, 1), tracked[rand_range(0, tracked.size() - 1)]);
+      end
+      if (!planted_all_clean(leaves))
+        fail("scrubber never reached the planted leaves");
+      cycles(200);
+      set_ctrl(32'h2);
+      cycles(40);
+      if (scrub_events_seen != leaves.size())
+        fail($sformatf("%0d scrubber events for %0d planted leaves", scrub_events_seen, leaves.size()));
+      scrub_check_on = 1'b0;
+      scrub_readback(MEM_NODE, 0, 0, 20);
+      scrub_readback(MEM_LEAF, 0, 0, 63);
+      counters_check_all();
+      reg_expect(REG_EV_DROP, 32'h0);
+    endtask
+
+    // ---------------------------------------------------------------------------
+    // Core reset across a counter write
+    // ---------------------------------------------------------------------------
+
+    // One counter write in the single idle slot among full-rate lookups of other entries,
+    // and a core reset that takes effect offset edges after the edge that samples that slot.
+    // The slot falls on either phase of cfg_clk, since done reaches STATUS only at its edges.
+    // A write reported done must be in the counter; an aborted one may or may not be.
+    static task reset_cut_write(int which, int entry, int offset, int phase, logic [63:0] keys [$],
+                                output bit done);
+      slot_t slots [$];
+      longint first;
+      longint slot_edge;
+      longint unsigned old_value;
+      longint unsigned new_value;
+      logic [127:0] seen;
+      logic [31:0] irq_status;
+      logic [31:0] status;
+      int mem;
+      string name;
+
+      mem = which == PACKETS ? MEM_PACKETS : MEM_BYTES;
+      name = which == PACKETS ? "packet" : "byte";
+      old_value = {$urandom, $urandom};
+      new_value = {$urandom, $urandom};
+      counter_set(which, entry, old_value);
+      wait_engine_idle();
+      irq_clear_all();
+      set_data({64'd0, new_value});
+      stream_keys = keys;
+      stream_start(1, 0);
+      cycles(4);
+      cmd_start(mem, 0, entry, 1'b1);
+      cycles(phase);
+
+      // write slot, then the reset
+      for (int i = 0; i < 8; i++)
+        slots.push_back(lookup_slot(keys[rand_range(0, keys.size() - 1)]));
+      slots.push_back('{1'b0, 64'd0, 14'd0});
+      for (int i = 0; i < 40; i++)
+        slots.push_back(lookup_slot(keys[rand_range(0, keys.size() - 1)]));
+      queue_slots(slots, first);
+      slot_edge = first + 8;
+      while (edge_n < slot_edge + offset - 3)
+        @(rise_ev);
+      core_reset_assert();
+      if (core_reset_edge != slot_edge + offset)
+        fail($sformatf("bench: core reset at edge %0d, meant for %0d", core_reset_edge, slot_edge + offset));
+      stream_on = 1'b0;
+      lk_q.delete();
+      cycles(4);
+      core_reset_release();
+      while (edge_n + 1 < core_accept_from)
+        @(rise_ev);
+
+      // done or aborted, never both
+      reg_read(REG_IRQ_STATUS, irq_status);
+      reg_read(REG_STATUS, status);
+      if (status[0])
+        fail($sformatf("STATUS %h: busy after a core reset", status));
+      if (status[1] != irq_status[3] || irq_status[2] == irq_status[3])
+        fail($sformatf("counter write with a core reset %0d edges after its slot: STATUS %h IRQ_STATUS %h, %s",
+                       offset, status, irq_status, "not either done or aborted"));
+      if (status[1])
+        reg_write(REG_STATUS, 32'h2);
+      irq_clear_all();
+
+      // the counter against the answer
+      wait_engine_idle();
+      cmd_start(mem, 0, entry, 1'b0);
+      read_flags_known = 1'b0;
+      wait_engine_idle();
+      rdata_read(seen);
+      rdata_last = seen;
+      if (irq_status[2] && seen[63:0] != new_value)
+        fail({$sformatf("%s counter write reported done with a core reset %0d edges after its slot, ", name, offset),
+              $sformatf("but the counter reads %h (written %h, before %h)", seen[63:0], new_value, old_value)});
+      if (irq_status[3] && seen[63:0] != new_value && seen[63:0] != old_value)
+        fail($sformatf("aborted %s counter write left %h, neither the old %h nor the written %h", name, seen[63:0],
+                       old_value, new_value));
+      cnt_base[which][entry] = seen[63:0];
+      cnt_base_seq[which][entry] = seq_next;
+      cnt_known[which][entry] = 1'b1;
+      done = irq_status[2];
+    endtask
+
+    static task test_abort_window();
+      logic [63:0] k_s;
+      logic [63:0] k_miss;
+      int dones [2];
+      bit done;
+
+      rules_clear();
+      rule_set(3, 16'd100, 16'd199, 16'd0, 16'hffff, 16'd0, 16'hffff, 16'd0, 16'hffff);
+      rule_set(77, 16'd200, 16'd299, 16'd0, 16'hffff, 16'd0, 16'hffff, 16'd0, 16'hffff);
+      load_tables(1'b0);
+      k_s = {48'hfedc_ba98_7654, 16'd250};
+      k_miss = {48'h0, 16'd50};
+
+      // every offset on both phases, for both counters
+      dones = '{0, 0};
+      for (int offset = 0; offset <= 24; offset++)
+        for (int phase = 0; phase < 2; phase++)
+          for (int which = 0; which < 2; which++) begin
+            reset_cut_write(which, 3, offset, phase, '{k_s, k_miss}, done);
+            dones[phase] += done;
+          end
+      if (dones[0] == 0 || dones[0] == 50 || dones[1] == 0 || dones[1] == 50)
+        fail($sformatf("bench: %0d and %0d of 50 cut counter writes done, expected both outcomes on each phase",
+                       dones[0], dones[1]));
+      drain();
+      counter_check(PACKETS, 3);
+      counter_check(BYTES, 3);
+    endtask
+
     // the checks of one sample point, with the pin copies up to date
     static function void monitor();
       if (edge_n + 1 >= trace_from && edge_n + 1 <= trace_to)
@@ -3477,6 +3838,8 @@ package rme_bench_seq_pkg;
         "core_reset": test_core_reset();
         "cfg_reset": test_cfg_reset();
         "events": test_events();
+        "handover": test_handover();
+        "abort_window": test_abort_window();
         default: fail($sformatf("unknown test %s", test_name));
       endcase
       drain();
