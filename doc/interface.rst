@@ -145,7 +145,8 @@ Top-level ports
      - out
      - 1
      - ``cfg_clk``
-     - Level interrupt, high while any enabled bit of ``IRQ_STATUS`` is set.
+     - Level interrupt from a register, high from the ``cfg_clk`` cycle after
+       an enabled bit of ``IRQ_STATUS`` is set until the cycle after none is.
    * - ``ev_valid``
      - out
      - 1
@@ -445,8 +446,8 @@ which clears bit 1 where the data has a 1 and answers OKAY.
      - ``CMD``
      - WO
      -
-     - [2:0] memory, [5:4] partition, [15:8] index, [31] write. Reads return
-       zero.
+     - [2:0] memory, [5:4] partition, [15:8] index, [31] write. Other bits
+       are ignored. Reads return zero.
    * - 0x30 to 0x3c
      - ``DATA0`` to ``DATA3``
      - RW
@@ -461,9 +462,11 @@ which clears bit 1 where the data has a 1 and answers OKAY.
      - ``RDATA0`` to ``RDATA3``
      - RO
      - 0
-     - Read data of the last read command: the corrected codeword, or the
-       counter value. Kept through a core reset, cleared by a configuration
-       reset.
+     - Read data of the last software read command: the corrected codeword,
+       or the counter value. Kept through a core reset, cleared by a
+       configuration reset.
+
+Bits outside the listed fields read zero and are ignored on write.
 
 Table commands
 --------------
@@ -514,21 +517,46 @@ and scrub write-backs never use it. A write of action entry 255 also loads the
 fallback register with the data bits (without the mask). A read returns the
 corrected codeword in ``RDATA`` (the stored word unchanged when it is
 uncorrectable) and sets ``STATUS`` bits 2 and 3 from its check. Only software
-commands set ``IRQ_STATUS`` bit 2; scrubber commands never do. A counter write sets the counter to the given value, and a counter read
-returns a 64-bit snapshot in ``RDATA1``:``RDATA0``.
+commands set ``IRQ_STATUS`` bit 2; scrubber commands never do. Scrub commands
+change neither ``RDATA`` nor ``STATUS`` bits 2 to 4. A counter write sets the
+counter to the given value, and a counter read returns a 64-bit snapshot in
+``RDATA1``:``RDATA0``. A counter read sets ``RDATA3``, ``RDATA2`` and
+``STATUS`` bits 2 and 3 to zero.
 
 The ``CMD`` write answers SLVERR and starts nothing when the engine is busy,
 the core domain is in reset, the memory code is 7, or the index is out of
 range for the memory. Otherwise it answers OKAY, ``STATUS`` bit 0 reads 1 from
 the next cycle, and it reads 0 once the command has completed; ``IRQ_STATUS``
-bit 2 is then set.
+bit 2 is then set. Only software commands make the engine busy for ``CMD``
+and ``STATUS`` bit 0. A ``CMD`` is accepted while a scrub command runs.
 
-A command waits for idle lookup slots. A node, leaf, action or counter command
-takes one slot, and a bitmap write takes the next two idle slots, with no
-other access to that partition between them. Lookups may pass between the two
-beats. A command completes when
-its last slot has left the pipeline and, for a read, its data are in
-``RDATA``.
+The engine holds one command at a time and issues it into the next idle
+slots. A software command waits for a scrub command that the engine already
+holds, and goes ahead of the scrubber's next one. A node, leaf, action or
+counter command takes one slot, and a bitmap write takes the next two idle
+slots, with no other access to that partition between them. Lookups may pass
+between the two beats.
+
+A command completes once its write is in its memory (the register file, for
+a counter) or its read data are in ``RDATA``. When its last slot is the idle
+slot presented for edge *S* (``lk_valid`` low at that edge), ``STATUS`` bit 0
+falls at edge *S* + *n*.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Code
+     - *n*, read
+     - *n*, write
+   * - 0 to 3 (partition words)
+     - 13
+     - 13
+   * - 4 (action entry)
+     - 17
+     - 17
+   * - 5, 6 (counters)
+     - 20
+     - 20
 
 The scrubber
 ------------
@@ -543,8 +571,8 @@ A word with a corrected error is written back with its corrected data and
 fresh check bits, unless a software write to that word has completed since the
 scrubber read it. An uncorrectable word is left as it is, sets
 ``IRQ_STATUS`` bit 0 and sends an event. Each scrub read and write-back is a
-command of its own to the engine's arbiter, and a software command that is
-waiting goes first. The two beats of a bitmap write-back are never split by a
+command of its own to the engine's arbiter, in the order given under Table
+commands. The two beats of a bitmap write-back are never split by a
 software access to the same partition. Counters are not scrubbed.
 
 Event stream
@@ -565,7 +593,9 @@ Each finding is held for one cycle in an offer register, so the FIFO takes
 the partition events in the cycle after edge *k* + 13 and the action-stage
 event in the cycle after edge *k* + 17, and the events of one cycle come from
 different slots. ``CTRL`` bit 1 is applied in the cycle in which the FIFO
-takes an event. A drop sets ``IRQ_STATUS`` bit 1.
+takes an event. A drop sets ``IRQ_STATUS`` bit 1. A core reset that takes
+effect at the edge ending the drop's cycle, or at one of the next two edges,
+may clear the drop before it is counted or reaches ``IRQ_STATUS``.
 
 .. list-table::
    :header-rows: 1
@@ -615,15 +645,18 @@ pin high. The handshake then follows as under AXI4-Lite behaviour.
      - What it keeps
    * - ``rst_n`` alone
      - Lookups in flight, ``res_valid`` and ``ev_valid`` low, the event FIFO
-       and the findings in its offer registers, ``EV_DROP``, the scrubber's position and ``SCRUB_PASSES``, the engine's
-       command and busy state, a kept bitmap beat 0, the counters' forwarding
-       state.
+       and the findings in its offer registers, ``EV_DROP``, the scrubber's
+       position and ``SCRUB_PASSES``, the engine's command and busy state, a
+       kept bitmap beat 0, the counters' forwarding state, and the counter
+       updates of results presented for the edge at which the reset takes
+       effect and for the two edges before it.
      - Every table, counter, action entry and the fallback register; all
        configuration registers, ``RDATA`` and ``STATUS`` bits 2 to 4.
    * - ``cfg_rst_n`` alone
      - The AXI transaction in flight, all ``cfg_clk`` registers (``CTRL``,
-       ``IRQ_STATUS``, ``IRQ_ENABLE``, ``DATA``, ``INJECT``), ``RDATA`` and
-       ``STATUS`` bits 2 to 4; ready outputs are low while it lasts.
+       ``IRQ_STATUS``, ``IRQ_ENABLE``, ``DATA``, ``INJECT``, ``STATUS`` bit 1),
+       ``RDATA`` and ``STATUS`` bits 2 to 4. The ready and valid outputs are
+       low as given under AXI4-Lite behaviour.
      - Lookups, results and events; a command that the core has accepted,
        which completes in full; every table.
 
@@ -693,5 +726,6 @@ with no write response waiting. The response follows with ``s_axi_bvalid`` in
 the next cycle and is held until ``s_axi_bready``. A read is accepted with
 ``s_axi_arready`` in the cycle after ``s_axi_arvalid`` is seen high with no
 read data waiting, and ``s_axi_rvalid`` follows in the next cycle. Each
-channel thus takes at most one transfer every three ``cfg_clk`` cycles. During
-a configuration reset every ready and valid output is low.
+channel thus takes at most one transfer every three ``cfg_clk`` cycles. Every
+ready and valid output is low from the third ``cfg_clk`` edge after
+``cfg_rst_n`` falls until the domain leaves reset.
