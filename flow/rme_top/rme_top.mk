@@ -122,10 +122,15 @@ $(TOP_RESULTS)/4_cts.odb: $(TOP_RESULTS)/3_place.odb $(TOP_CTS_HOOKS) \
 # Routing, then the post-route ECO
 # The router's database is 5_3_fillcell.odb. Its copy 5_route.odb goes, since
 # the ECO writes the finish stage's input under that name.
+# The route stage's repair aims 30% under the slew limit. Its global route
+# parasitics read 20.1 fF on a bitmap net of run S6 (253.8 ps at SS, inside
+# the 20% margin) that the routed top's extraction read as 25.7 fF and
+# 324.7 ps, over the 320 ps limit.
+TOP_ROUTE_SLEW_MARGIN ?= 30
 $(TOP_RESULTS)/5_3_fillcell.odb: $(TOP_RESULTS)/4_cts.odb flow/scripts/top_pre_grt.tcl flow/scripts/top_align_partitions.tcl \
 		flow/scripts/top_grt_hold.tcl flow/scripts/top_grt_bridge.tcl flow/scripts/top_hold_cells.tcl \
-		flow/scripts/top_clock_procs.tcl
-	$(TOP_LATE_FLOW) NUM_CORES=$(TOP_ROUTE_CORES) do-route
+		flow/scripts/top_clock_procs.tcl flow/rme_top/rme_top.mk
+	$(TOP_LATE_FLOW) NUM_CORES=$(TOP_ROUTE_CORES) SLEW_MARGIN=$(TOP_ROUTE_SLEW_MARGIN) do-route
 	rm -f $(TOP_RESULTS)/5_route.odb
 
 # Post-route ECO on the router's database (flow/scripts/top_eco.tcl):

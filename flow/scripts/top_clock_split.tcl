@@ -27,6 +27,18 @@ proc sink_span {sinks} {
   return [tcl::mathop::+ {*}[sink_extent $sinks]]
 }
 
+# The tree builder hangs dummy loads (inverters with their output open) on
+# some leaves to balance them. They stay on the leaf and do not keep it
+# whole: in run S6 the leaf clkbuf_leaf_82_clk_regs drove 12 flops over
+# 56 um beside one, and its far flops saw 66.2 ps at the typical corner.
+proc dummy_load {iterm} {
+  foreach other [[$iterm getInst] getITerms] {
+    if {[$other isOutputSignal] && [$other getNet] ne "NULL"} {
+      return 0
+    }
+  }
+  return 1
+}
 proc clocked_register {iterm} {
   set master [[$iterm getInst] getMaster]
   return [expr {[[$iterm getMTerm] getName] eq "CLK" && ([string match *DFF* [$master getName]] || \
@@ -50,7 +62,7 @@ foreach inst [$block getInsts] {
   set sinks {}
   set leaf 1
   foreach iterm [$net getITerms] {
-    if {$iterm eq $output} {
+    if {$iterm eq $output || [dummy_load $iterm]} {
       continue
     }
     if {![clocked_register $iterm]} {
