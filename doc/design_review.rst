@@ -418,3 +418,27 @@ registers now hold every finding for one cycle before the FIFO takes it.
        constant fields removed). Each data word loads only with its valid
        bit, and only the valid bits are reset.
      - Runs T10 and TN4 (scan shift, power)
+   * - 43
+     - The engine took its next command in the cycle after a node, leaf or
+       bitmap command completed at stage 12, while that command's slot bit
+       still moved through stages 13 to 16 and was decoded there with the
+       new command's registers. An action write then landed before its own
+       slot, a software read returned another slot's word, and a scrub
+       write-back went to the next word.
+     - serious
+     - The slot's bit ends with its command, so a slot acts only for the
+       command that issued it.
+     - ``+test=handover``: action and counter writes behind a scrub read
+       with lookups checked against the command's own slot, 150 software
+       reads while the scrubber runs, and a scrub of planted leaf errors
+       behind software commands with every word read back; runs S6 and S7
+   * - 44
+     - A counter write was reported done at stage 16, three edges before
+       the register file took it, so a core reset in between kept the old
+       value while software saw done.
+     - serious
+     - The counters report an engine write done in cycle 19, as they do a
+       read, and the engine completes counter commands on that signal.
+     - ``+test=abort_window``: a core reset 0 to 24 edges after a counter
+       write's slot on both ``cfg_clk`` phases, done held to the counter's
+       value; runs S6 and S7

@@ -17,11 +17,10 @@ share the RTL, the ports, the constraints and the scripts, and the narrowed
 one is built with ``REVISION=narrow``. Where this page names no revision,
 what it says holds for both.
 
-Every level of both revisions is signed off: the base partition (run P5),
-the base top (run T13), the narrowed partition (run PN1) and the narrowed
-top (run TN7). The partitions were rebuilt from committed files into an
-empty build folder (runs T12 and TN6, with P5's and PN1's figures), and the
-tops were run again from the tree step for T13 and TN7.
+Every level of both revisions is signed off. Both partitions were rebuilt
+from committed files into an empty build folder in run S6, with the figures
+of runs P5 and PN1, and both tops were built through placement in S6 and
+from the tree step on in run S7.
 
 Outline
 -------
@@ -297,17 +296,17 @@ The committed run records give only these insertion figures:
      - T6
    * - ``cfg_clk`` bridge registers against those of ``clk``, routed
      - SS, FF
-     - +22.8 ps, -15.3 ps (limit 30); narrowed +12.2 ps, -18.0 ps
-     - T13 and TN7, level skew; balanced again after global routing
+     - +18.3 ps, -11.5 ps (limit 30); narrowed +12.8 ps, -4.2 ps
+     - S7, level skew; balanced again after global routing
 
 The routed insertion delay of each clock pin at each corner is given by the
 hand-off Liberty of each revision, and the step that writes each view also
 reports both clocks' latency at its corner. Routed and extracted, the base
-top of run T13 clocks its ``clk`` registers at a mean of 415.6 ps at SS and
-263.2 ps at FF and its ``cfg_clk`` registers at 439.0 and 248.0 ps (sign-off's
-clock arrival figures), and its SRAMs 61.9 and 35.3 ps ahead of the ``clk``
-mean (``make level-skew``). The narrowed top of run TN7 clocks them at 382.7
-and 243.6 ps, 418.3 and 238.4 ps, and 62.8 and 21.6 ps ahead.
+top of run S7 clocks its ``clk`` registers at a mean of 424.2 ps at SS and
+268.8 ps at FF and its ``cfg_clk`` registers at 435.6 and 251.4 ps (sign-off's
+clock arrival figures), and its SRAMs 37.2 and 12.5 ps ahead of the ``clk``
+mean (``make level-skew``). The narrowed top of run S7 clocks them at 388.8
+and 240.8 ps, 424.3 and 245.9 ps, and 58.8 and 25.4 ps ahead.
 The narrowed partition's record (PN1) does not state its insertion delay.
 
 Scan
@@ -408,30 +407,31 @@ each partition copy with the partition run's own measured power.
      - 1.0%
      - PN1
    * - ``rme_top``, base
-     - 1.49%
+     - 1.48%
      - 1.96%
      - 2.0%
-     - T13
+     - S7
    * - both levels, base
-     - 2.10%
+     - 2.09%
      - 2.46%
      - 3.0%
-     - IR sum on T13 and P5
+     - IR sum on S7 and P5
    * - ``rme_top``, narrowed
      - 1.49%
      - 1.97%
      - 2.0%
-     - TN7
+     - S7
    * - both levels, narrowed
      - 2.01%
      - 2.47%
      - 3.0%
-     - IR sum on TN7 and PN1
+     - IR sum on S7 and PN1
 
 At the requirements' macro powers, ``make ir-estimate`` puts the top's drop
-at 0.69% VDD and 0.80% VSS in the base (run T13) and 0.67% VDD and 0.84% VSS in the
-narrowed top (run TN7); its calibration at sign-off's powers reads within 7%
-of sign-off (1.39% and 2.00% against 1.49% and 1.96% in T13). These are estimates, beside the signed-off figures above.
+at 0.75% VDD and 0.73% VSS in the base and 0.71% VDD and 0.79% VSS in the
+narrowed top (run S7). Its calibration at sign-off's powers reads within 7%
+of sign-off (1.38% and 2.00% against 1.48% and 1.96% on the base). These are
+estimates, beside the signed-off figures above.
 
 Every figure in this table rests on the SRAM powers below and is an
 estimate. The top's worst drop lies at the counter files in the column's
@@ -475,10 +475,11 @@ pin more slowly; with the tabled views, ``make view-agreement`` on T8's
 sign-off outputs read 4.67 ps for hold and 3.77 ps for setup at SS, and
 2.91 ps and 2.62 ps at FF (limit 8 ps). Flat timing of T8 passes every
 partition and boundary path and fails only on the top's own paths. On the
-rebuilt runs, ``make view-agreement`` reads the views optimistic by at most
-4.88 ps for hold and 3.81 ps for setup at SS on T13, and 5.71 ps and 3.55 ps
-on TN7; flat timing passes whole on both (the narrowed top's own hold paths
-at FF with no margin left, 0.0 ps to a tenth of a ps). Each revision uses its
+rebuilt tops of run S7, ``make view-agreement`` reads the views optimistic
+by at most 6.07 ps for hold and 2.32 ps for setup at SS on the base, and
+5.16 ps and 3.64 ps on the narrowed top. Flat timing passes whole on both,
+with the top's own hold paths at FF the nearest (+3.8 ps on the base and
++4.9 ps on the narrowed top). Each revision uses its
 own partition's views, base from P5 and narrowed from PN1, and they are not
 interchangeable.
 

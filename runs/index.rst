@@ -470,3 +470,28 @@ estimates.
      - 0 / 0
      - 2,275 / 2,134
      - `S5 <s5-make-signoff.rst>`_
+   * - S6
+     - all four
+     - ``make signoff`` from an empty build folder of 8573fd8 (the access
+       engine's repair): partitions and narrowed top SIGNOFF PASS; base top
+       SIGNOFF FAIL on a clock slew at TT (66.2 ps) and a data slew at SS
+       (324.7 ps); stopped before the own scripts
+     - +9.1 / +9.5
+     - 0 / 0
+     - +5.4 / +9.7 (FF)
+     - 0 / 0
+     - 0 / 0
+     - 2,186 / 2,146
+     - `S6 and S7 <s6-s7-engine-repair.rst>`_
+   * - S7
+     - both tops
+     - flow of 80b51e2 (leaf split past dummy loads, route repair 30% under
+       the slew limit) from the tree step on S6's placed tops: SIGNOFF PASS
+       on both, every own script passes; base flat FF hold +3.8 ps
+     - +9.2 / +10.6
+     - 0 / 0
+     - +9.1 / +4.9 (FF)
+     - 0 / 0
+     - 0 / 0
+     - 2,236 / 2,210
+     - `S6 and S7 <s6-s7-engine-repair.rst>`_

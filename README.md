@@ -11,43 +11,45 @@ are two revisions: the base, and a narrowed one that gives the east
 neighbour a strip of 7% of the base's width and keeps every other pin where
 it was.
 
-![Routed base top, run S3 (make signoff from a clean checkout): west column, spine along the north edge, four partitions](runs/images/c3_rme_top_final_all.png)
+![Routed base top, run S7: west column, spine along the north edge, four partitions](runs/images/s7_rme_top_final.png)
 
-The design is **signed off**. One `make -j3 signoff SIGNOFF_FLAGS=--record`
-from a clean checkout of commit f83ddff (run S5,
-`runs/s5-make-signoff.rst`) rebuilt both levels of both revisions to GDS,
-gave `SIGNOFF PASS rme_part`, `SIGNOFF PASS rme_part_narrow`, `SIGNOFF PASS
-rme_top` and `SIGNOFF PASS rme_top_narrow` (28 checks passed at each top,
-27 at each partition), and every own script passed. The runs before it (S3,
-commit beba812, and S4, commit ef1d351) passed the same four levels, and
-base flat timing missed at FF by 6.4 and 6.1 ps. The ECO's input pass of
-f83ddff (scratch runs C7 to C11, `runs/c7-c11-scratch-eco.rst`) closed
-that miss with 0.3 ps to spare. The tops' databases through routing are
-those of the scratch runs (identical SHA-1), so the pictures of run C3 are
-their layouts. Figures below name the run that made them.
+The design is **signed off**. The access engine's repair (commit 8573fd8)
+changed the top's RTL, so both tops of both revisions were built again.
+One `make -j3 signoff SIGNOFF_FLAGS=--record` of 8573fd8 from an empty
+build folder (run S6) rebuilt both partitions as in S5 and both tops, and
+failed the base top on two slews. The flow of commit 80b51e2 then rebuilt
+both tops from the tree step on S6's placed tops (run S7,
+`runs/s6-s7-engine-repair.rst`). That gave `SIGNOFF PASS rme_top` and
+`SIGNOFF PASS rme_top_narrow` (28 checks passed at each), beside S6's
+`SIGNOFF PASS rme_part` and `SIGNOFF PASS rme_part_narrow` (27 each), and
+every own script that reads a top passed on both revisions. One
+`make signoff` of 80b51e2 as a single command has not been run; S6's
+databases through placement are those it would build, since the flow
+changed only from the tree step on. Figures below name the run that made
+them.
 
 ## Targets and measured results
 
 | Target | Specification | Base | Narrowed |
 |---|---|---|---|
-| Setup at SS, after routing | slack at every corner | partition +13.2 ps; top +10.3 ps (S3, S5) | partition +21.5 ps; top +2.5 ps (S4; +2.6 ps in S3) |
-| Hold | slack at every corner | partition +12.7 ps; top +6.0 ps at FF (S5; +3.0 ps in S3 and S4) | partition +6.0 ps; top +7.4 ps at FF (S3) |
+| Setup at SS, after routing | slack at every corner | partition +13.2 ps (S6); top +9.2 ps (S7) | partition +21.5 ps (S6); top +10.6 ps (S7) |
+| Hold | slack at every corner | partition +12.7 ps (S6); top +9.1 ps at FF (S7) | partition +6.0 ps (S6); top +4.9 ps at FF (S7) |
 | Lookup rate | at least 1.19 G/s | 1.1905 G/s (bench `test=workload`) | same RTL |
 | Key to result | at most 20 cycles, constant | 17 (bench) | same RTL |
-| Port skew (sign-off, 5% of the period) | 41.7 ps `clk`, 83.3 ps `cfg_clk` | 27.9 ps and 25.5 ps, pass (S4; 31.0 ps and 25.5 ps in S3) | 29.4 ps and 28.8 ps, pass (S4; 32.2 ps and 35.2 ps in S3) |
-| Flops of both levels within 30 ps at SS and FF | own script `make level-skew` | copies within 11.6 ps, `cfg_clk` bridge +13.3 ps at SS and -16.4 ps at FF, port registers within 29.5 ps, pass (S3) | copies within 9.9 ps, bridge +9.6 ps at SS and -9.0 ps at FF, pass; pass (S4, worst port register `u_events.ev_data[17]` +29.4 ps at SS); in S3 `u_cfg.g_word[0].inject_word[17]` (`cfg_clk`) missed at +35.2 ps |
-| Flat timing, both modes at SS and FF | own script `make flat-timing` | passes: func FF hold +0.3 ps on `lk_field[12]`, SS setup +5.4 ps (S5; FF hold -6.1 ps in S4) | passes, FF hold +0.9 ps, SS setup +3.1 ps (S3, S4, S5) |
-| Partition views against flat timing | own script `make view-agreement`, 8 ps | SS hold 5.40 ps, setup 2.41 ps, pass (S3) | SS hold 4.41 ps, setup 3.57 ps, pass (S3) |
-| Static IR drop | 1.0% partition, 2.0% top, 3% summed | partition 0.61%, 0.50%; top 1.49% VDD, 1.96% VSS; sum 2.10%, 2.46% (S3) | partition 0.52%, 0.50%; top 1.49%, 1.97%; sum 2.01%, 2.47% (S3) |
-| Top drop at the requirements' macro powers | estimate | 0.74% VDD, 0.81% VSS (S3, `make ir-estimate`) | 0.67% VDD, 0.84% VSS (S3) |
-| Slew (320 ps) | no miss | none, worst 317.7 ps at SS (S3) | none, worst 303.5 ps at SS (S3) |
-| Clock slew at TT | at most 60 ps | partition 35.2 ps; top 35.2 ps (S3) | partition 39.2 ps; top 37.9 ps (S3) |
-| DRC, LVS, routing | clean | clean (S3) | clean (S3) |
-| SLVT share | at most 35% | partition 11.7%, top 13.8% (S3) | partition 11.6%, top 10.0% (S3) |
+| Port skew (sign-off, 5% of the period) | 41.7 ps `clk`, 83.3 ps `cfg_clk` | 24.4 ps and 24.3 ps, pass (S7) | 24.8 ps and 20.9 ps, pass (S7) |
+| Flops of both levels within 30 ps at SS and FF | own script `make level-skew` | copies within 10.3 ps, `cfg_clk` bridge +18.3 ps at SS and -11.5 ps at FF, port registers within 24.4 ps, pass (S7) | copies within 7.0 ps, bridge +12.8 ps at SS and -4.2 ps at FF, port registers within 24.8 ps, pass (S7) |
+| Flat timing, both modes at SS and FF | own script `make flat-timing` | passes: FF hold +3.8 ps (func) and +2.8 ps (shift), SS setup +4.5 ps (S7) | passes: FF hold +4.9 ps, SS setup +10.6 ps (S7) |
+| Partition views against flat timing | own script `make view-agreement`, 8 ps | SS hold 6.07 ps, setup 2.32 ps, pass (S7) | SS hold 5.16 ps, setup 3.64 ps, pass (S7) |
+| Static IR drop | 1.0% partition, 2.0% top, 3% summed | partition 0.61%, 0.50% (S6); top 1.48% VDD, 1.96% VSS; sum 2.09%, 2.46% (S7) | partition 0.52%, 0.50% (S6); top 1.49%, 1.97%; sum 2.01%, 2.47% (S7) |
+| Top drop at the requirements' macro powers | estimate | 0.75% VDD, 0.73% VSS (S7, `make ir-estimate`) | 0.71% VDD, 0.79% VSS (S7) |
+| Slew (320 ps) | no miss | none, worst 273.6 ps at SS (S7; 324.7 ps in S6) | none, worst 295.7 ps at SS (S7) |
+| Clock slew at TT | at most 60 ps | partition 35.2 ps (S6); top 35.0 ps (S7; 66.2 ps in S6) | partition 39.2 ps (S6); top 33.1 ps (S7) |
+| DRC, LVS, routing | clean | clean (S6, S7) | clean (S6, S7) |
+| SLVT share | at most 35% | partition 11.7%, top 10.9% (S7) | partition 11.6%, top 11.2% (S7) |
 | Outline | about 2.5 to 1; at most 66,929 um2 | 409.05 x 163.62 um | 380.376 x 163.62 um |
 | Channels | at most 12 um | 10.15 um (column to P0), 10.37 um | 10.15 um, 10.04 um |
-| Pins | narrowed keeps west, north, south pins and east order | | `make compare-pins` passes on S3: 269 in place, 33 in order |
-| Power, `test=workload` | | partition 30.9 mW, top 174.2 mW with four partitions (S3) | 30.9 mW, 173.8 mW (S3) |
+| Pins | narrowed keeps west, north, south pins and east order | | `make compare-pins` passes on S7: 269 in place, 33 in order |
+| Power, `test=workload` | | partition 30.9 mW, top 174.2 mW with four partitions (S7) | 30.9 mW, 174.0 mW (S7) |
 
 `RULES` stays at 240. The placed partition has about 13,400 cells and the
 placed top about 12,300, so the design comes to about 66,000 placed cells,
@@ -61,24 +63,30 @@ Closed: specification, interface and integration notes for both revisions
 self-checking benches (`tb/`), constraints by level and mode
 (`constraints/`), both levels' flows with our own floorplan, power grid,
 scan, clock, repair and post-route ECO hooks (`flow/`), sign-off of all
-four levels from one `make signoff` of a clean checkout (runs S3 to S5),
-flat timing on both revisions (S5),
-level skew on both revisions (S4, narrowed; S3, base), the pin comparison
-between revisions, scan shift through every chain, scan paths,
-four-state, the IR sum, the SLVT share, the floorplan checks and view
-agreement passing on both revisions (S3), and the hand-off views of both
-revisions (`make handoff`, into
-`build/handoff/base` and `build/handoff/narrow`).
+four levels on the RTL of 8573fd8 (partitions in S6, tops in S7), and on
+both revisions' tops of S7: flat timing, level skew, the pin comparison,
+scan shift through every chain, scan paths, view agreement, the IR sum
+and estimate, the SLVT share and the top's floorplan check, each beside
+its fault twin, and the hand-off views (`make handoff`, into
+`build/handoff/base` and `build/handoff/narrow`). Four-state passes on
+the RTL of 80b51e2 (S7). The partitions' floorplan checks last ran in S5,
+on the same partition flow and sources.
 
 Open: nothing stands in `signoff/pending`. Noticed and left as it is:
 
-* Base flat hold at FF passes by 0.3 ps, on the `lk_field` inputs, whose
-  worst paths now have every data cell in the slowest flavour (S5). Their
-  clock comes over a 128 um wire from the spine whose delay does not scale
-  from SS to FF as the cells do, and the global route stage read their
-  setup at SS 23 ps below the routed top (C7 to C11). A change that moves
-  the clock of the west leaves or of the partition copies can undo the
-  pass.
+* One `make signoff` of the current flow as a single command has not been
+  run. S6 ran it on 8573fd8, whose flow differs only in the clock leaf split
+  and the route stage's slew margin, and S7 ran the flow of 80b51e2 from
+  the tree step on S6's placed tops.
+* The narrowed top's ECO log ends with a setup reading at SS of about
+  -1.1 to -1.6 ns after its last step, where every step before it and
+  sign-off read +9.5 to +10.6 ps on the same database (S6, S7). The cause
+  was not looked for.
+* Base flat hold at FF stands at +3.8 ps on its nearest path (S7). The
+  west port registers' clock comes over a long wire from the spine whose
+  delay does not scale from SS to FF as the cells do, and the global route
+  stage reads their setup at SS about 23 ps below the routed top (C7 to
+  C11).
 * `make flat-timing-fault` and `make level-skew-fault` can not tell a
   failed check from one that could not run by exit status, since both
   scripts exit with 1 in either case. Each twin then looks for the line that
@@ -88,7 +96,8 @@ Open: nothing stands in `signoff/pending`. Noticed and left as it is:
 
 Sign-off's mutation check passes at the top (28 of 30 caught, 20 of 20 in
 control logic) with two survivors, and both are equivalent at the ports.
-Each was simulated in a scratch copy through all ten bench runs, with every
+Each was simulated in a scratch copy through the ten bench runs that the
+bench had before `+test=handover` and `+test=abort_window` came in, with every
 top output dumped per cycle and compared with the unchanged RTL.
 
 * Survivor 19 inverts the write clock of `u_counters.u_packets_low`. Its
@@ -117,7 +126,9 @@ of 41.7 and 83.3 ps pass), after five attempts listed in `signoff/pending`.
 `make signoff` had not been run as one command from a clean checkout at
 the release; runs S1 and S3 to S5 came after it (`runs/s1-make-signoff.rst`, `runs/s3-make-signoff.rst`).
 Run S5 (commit f83ddff) is the first to pass every level and every own
-script from one `make signoff`; no release has been made from it.
+script from one `make signoff`. The access engine's repair came after it,
+and the layouts of runs S6 and S7 follow that repair. No release has been
+made from S5, S6 or S7.
 
 ## Tools
 
