@@ -3686,9 +3686,305 @@ package rme_bench_seq_pkg;
       done = irq_status[2];
     endtask
 
+    // ---------------------------------------------------------------------------
+    // Outcome of a command cut by a core reset
+    // ---------------------------------------------------------------------------
+
+    static function bit cfg_rises_at(longint e);
+      return ((e - edge_n) % 2 == 0) == cfg_level;
+    endfunction
+
+    static function int busy_cycles(int mem);
+      return mem <= MEM_BM_HIGH ? 13 : (mem == MEM_ACTION ? 17 : 20);
+    endfunction
+
+    static function logic [127:0] random_data(int mem);
+      return data_bits(mem, {$urandom, $urandom, $urandom, $urandom});
+    endfunction
+
+    static function string signed_text(longint value);
+      return value < 0 ? $sformatf("%0d", value) : $sformatf("+%0d", value);
+    endfunction
+
+    static function string site_text(site_t site, bit write);
+      string kind;
+      kind = write ? "write" : "read";
+      return $sformatf("%s of memory %0d partition %0d word %0d", kind, site.mem, site.part, site.index);
+    endfunction
+
+    // a word of partition p off every key's path
+    static function int word_off_paths(int p, int mem, logic [63:0] keys [$]);
+      int last;
+      last = mem == MEM_NODE ? 20 : (mem == MEM_LEAF ? 63 : 255);
+      for (int tries = 0; tries < 1000; tries++) begin
+        int index;
+        bit reached;
+        index = rand_range(1, last);
+        reached = 1'b0;
+        foreach (keys[k]) begin
+          int i;
+          i = walk_tree(p, keys[k][16 * p +: 16]).interval;
+          case (mem)
+            MEM_NODE: reached |= index == 1 + i / 64 || index == 5 + i / 16;
+            MEM_LEAF: reached |= index == i / 4;
+            default: reached |= index == i;
+          endcase
+        end
+        if (!reached)
+          return index;
+      end
+      fail($sformatf("bench: no word of memory %0d off the lookup paths", mem));
+      return 0;
+    endfunction
+
+    // old value and RDATA
+    static task cut_prepare(site_t site, logic [127:0] old_data, output logic [127:0] rdata_before);
+      if (site.mem >= MEM_PACKETS)
+        counter_set(site.mem == MEM_PACKETS ? PACKETS : BYTES, site.index, old_data[63:0]);
+      else
+        tbl_write(site.mem, site.part, site.index, old_data, '0);
+      wait_engine_idle();
+      rdata_read(rdata_before);
+      irq_clear_all();
+    endtask
+
+    // A write reported done must be in place, and an aborted one leaves the old or the new
+    // value. A read reported done must be in RDATA; an aborted one leaves RDATA as it was
+    // or holding the word.
+    static task cut_readback(site_t site, bit write, bit done, logic [127:0] old_data, logic [127:0] new_data,
+                             logic [127:0] rdata_before, string what);
+      logic [127:0] mask;
+      logic [127:0] old_value;
+      logic [127:0] new_value;
+      logic [127:0] seen;
+      bit counter;
+      int words;
+
+      counter = site.mem >= MEM_PACKETS;
+      words = site.mem == MEM_BM_LOW || site.mem == MEM_BM_HIGH ? 4 : 2;
+      mask = counter ? {64'd0, {64{1'b1}}} : code_mask(site.mem);
+      old_value = counter ? old_data : ecc_encode(old_data[119:0], mem_k(site.mem), mem_r(site.mem));
+      new_value = counter ? new_data : ecc_encode(new_data[119:0], mem_k(site.mem), mem_r(site.mem));
+      old_value &= mask;
+      new_value &= mask;
+      read_flags_known = 1'b0;
+      wait_engine_idle();
+      if (write) begin
+        cmd_start(site.mem, site.part, site.index, 1'b0);
+        wait_engine_idle();
+      end
+      rdata_read(seen, words);
+      rdata_last = seen;
+      seen &= mask;
+
+      // the word against the outcome
+      if (write && done && seen != new_value)
+        fail($sformatf("%s: reported done, but the word reads %h (written %h, before %h)", what, seen, new_value,
+                       old_value));
+      if (write && !done && seen != new_value && seen != old_value)
+        fail($sformatf("%s: aborted, and the word reads %h, neither the old %h nor the written %h", what, seen,
+                       old_value, new_value));
+      if (!write && done && seen != old_value)
+        fail($sformatf("%s: reported done, but RDATA holds %h instead of the word %h", what, seen, old_value));
+      if (!write && !done && seen != old_value && seen != (rdata_before & mask))
+        fail($sformatf("%s: aborted, and RDATA holds %h, neither the earlier %h nor the word %h", what, seen,
+                       rdata_before & mask, old_value));
+
+      // model follows the memory
+      if (!write)
+        return;
+      if (counter) begin
+        cnt_base[site.mem == MEM_PACKETS ? PACKETS : BYTES][site.index] = seen[63:0];
+        cnt_base_seq[site.mem == MEM_PACKETS ? PACKETS : BYTES][site.index] = seq_next;
+        cnt_known[site.mem == MEM_PACKETS ? PACKETS : BYTES][site.index] = 1'b1;
+      end else if (seen == new_value) begin
+        shadow_write(site.mem, site.part, site.index, new_data, '0);
+      end else if (seen != old_value) begin
+        tbl_write(site.mem, site.part, site.index, old_data, '0);
+      end
+    endtask
+
+    // A command that waits behind full-rate lookups while STATUS is read back to back, and
+    // a core reset that abandons it delay edges after the sixth read's handshake. Reads
+    // come every six edges, so delays 0 to 5 meet them at every place of their cycle, with
+    // the reset on both phases of cfg_clk. Each read must show busy until the abort shows.
+    static task status_watch_abort(site_t site, bit write, int delay, logic [127:0] old_data,
+                                   logic [127:0] new_data, logic [63:0] keys [$]);
+      localparam int READS = 12;
+      logic [127:0] rdata_before;
+      longint reset_edge;
+      longint hs [READS];
+      logic [31:0] value [READS];
+      string what;
+      string trail;
+      int first_id;
+      bit shown;
+
+      what = $sformatf("waiting %s, core reset %0d edges after a STATUS read", site_text(site, write), delay);
+      cut_prepare(site, old_data, rdata_before);
+      if (write)
+        set_data(new_data);
+
+      // command held back by lookups
+      stream_keys = keys;
+      stream_start(1, 0);
+      cycles(4);
+      cmd_start(site.mem, site.part, site.index, write);
+      cycles(12);
+
+      // reads queued back to back
+      first_id = r_issued;
+      for (int i = 0; i < READS; i++)
+        r_req_q.push_back('{REG_STATUS, 32'd0, 4'd0});
+      r_issued += READS;
+      wait (r_done > first_id);
+      reset_edge = r_hs[first_id] + 30 + delay;
+      while (edge_n < reset_edge - 3)
+        @(rise_ev);
+      core_reset_assert();
+      if (core_reset_edge != reset_edge)
+        fail($sformatf("bench: core reset at edge %0d, meant for %0d", core_reset_edge, reset_edge));
+      cycles(3);
+      stream_on = 1'b0;
+      lk_q.delete();
+      core_reset_release();
+      wait (r_done >= first_id + READS);
+      trail = "";
+      for (int i = 0; i < READS; i++) begin
+        hs[i] = r_hs[first_id + i];
+        value[i] = r_data[first_id + i];
+        if (r_resp[first_id + i] != OKAY)
+          fail($sformatf("STATUS read at edge %0d: response %b", hs[i], r_resp[first_id + i]));
+        trail = {trail, $sformatf(" R%s:%0h", signed_text(hs[i] - reset_edge), value[i])};
+        r_data.delete(first_id + i);
+        r_resp.delete(first_id + i);
+        r_hs.delete(first_id + i);
+        r_hs_cfg.delete(first_id + i);
+      end
+
+      // busy, then aborted
+      shown = 1'b0;
+      for (int i = 0; i < READS; i++) begin
+        if (i > 0 && hs[i] != hs[i - 1] + 6)
+          fail($sformatf("bench: STATUS reads at edges %0d and %0d are not back to back", hs[i - 1], hs[i]));
+        if (value[i] != 32'h1 && value[i] != 32'h2)
+          fail($sformatf("%s: STATUS %h at edge %0d, core reset at edge %0d; reads%s", what, value[i], hs[i],
+                         reset_edge, trail));
+        else if (value[i] == 32'h1 && shown)
+          fail($sformatf("%s: STATUS busy again after the abort; reads%s", what, trail));
+        else if (value[i] == 32'h1 && hs[i] >= reset_edge + 8)
+          fail($sformatf("%s: STATUS still busy at edge %0d, core reset at edge %0d; reads%s", what, hs[i],
+                         reset_edge, trail));
+        else if (value[i] == 32'h2 && hs[i] < reset_edge)
+          fail($sformatf("%s: STATUS aborted at edge %0d, before the core reset at edge %0d; reads%s", what,
+                         hs[i], reset_edge, trail));
+        shown |= value[i] == 32'h2;
+      end
+
+      // abort reported, then the word
+      exp_aborted = 1'b1;
+      while (edge_n + 1 < core_accept_from)
+        @(rise_ev);
+      irq_expect(4'b1000);
+      read_flags_known = 1'b0;
+      expect_busy(1'b0);
+      reg_write(REG_STATUS, 32'h2);
+      exp_aborted = 1'b0;
+      irq_clear_all();
+      cut_readback(site, write, 1'b0, old_data, new_data, rdata_before, what);
+    endtask
+
+    // One command in the last of its idle slots amid full-rate lookups, presented for edge S,
+    // and a core reset that takes effect at edge S + n + offset. A bitmap write gets a
+    // second idle slot three edges after its first. Busy falls at S + n, so the command is
+    // done for a positive offset and aborted otherwise. Phase 0 puts S + n on a cfg_clk edge.
+    static task reset_cut_command(site_t site, bit write, int offset, int phase, logic [63:0] keys [$],
+                                  output bit done);
+      slot_t slots [$];
+      logic [127:0] old_data;
+      logic [127:0] new_data;
+      logic [127:0] rdata_before;
+      logic [31:0] status;
+      logic [31:0] irq_status;
+      longint first;
+      longint slot_edge;
+      longint reset_edge;
+      int n;
+      int gap;
+      bit done_due;
+      string edge_kind;
+      string what;
+
+      n = busy_cycles(site.mem);
+      gap = write && (site.mem == MEM_BM_LOW || site.mem == MEM_BM_HIGH) ? 3 : 0;
+      done_due = offset > 0;
+      old_data = random_data(site.mem);
+      do
+        new_data = random_data(site.mem);
+      while (new_data == old_data);
+      cut_prepare(site, old_data, rdata_before);
+      if (write)
+        set_data(new_data);
+
+      // command slot, then the reset
+      stream_keys = keys;
+      stream_start(1, 0);
+      cycles(4);
+      cmd_start(site.mem, site.part, site.index, write);
+      while (cfg_rises_at(edge_n + 2 + 8 + gap + n) != (phase == 0))
+        @(rise_ev);
+      for (int i = 0; i < 8; i++)
+        slots.push_back(lookup_slot(keys[rand_range(0, keys.size() - 1)]));
+      slots.push_back('{1'b0, 64'd0, 14'd0});
+      if (gap != 0) begin
+        for (int i = 1; i < gap; i++)
+          slots.push_back(lookup_slot(keys[rand_range(0, keys.size() - 1)]));
+        slots.push_back('{1'b0, 64'd0, 14'd0});
+      end
+      for (int i = 0; i < 40; i++)
+        slots.push_back(lookup_slot(keys[rand_range(0, keys.size() - 1)]));
+      queue_slots(slots, first);
+      slot_edge = first + 8 + gap;
+      reset_edge = slot_edge + n + offset;
+      edge_kind = cfg_rises_at(slot_edge + n) ? "a cfg_clk" : "a non-cfg_clk";
+      what = $sformatf("%s, idle slot for edge %0d, core reset at edge %0d (S+n%s, busy falls on %s edge)",
+                       site_text(site, write), slot_edge, reset_edge, signed_text(offset), edge_kind);
+      if (cfg_rises_at(slot_edge + n) != (phase == 0))
+        fail($sformatf("bench: %s, not phase %0d", what, phase));
+      while (edge_n < reset_edge - 3)
+        @(rise_ev);
+      core_reset_assert();
+      if (core_reset_edge != reset_edge)
+        fail($sformatf("bench: core reset at edge %0d, meant for %0d", core_reset_edge, reset_edge));
+      cycles(3);
+      stream_on = 1'b0;
+      lk_q.delete();
+      core_reset_release();
+      while (edge_n + 1 < core_accept_from)
+        @(rise_ev);
+
+      // outcome against the edges
+      reg_read(REG_IRQ_STATUS, irq_status);
+      reg_read(REG_STATUS, status);
+      if (done_due && (irq_status != 32'h4 || status != 32'h0))
+        fail($sformatf("%s: STATUS %h IRQ_STATUS %h, expected done (STATUS 0, IRQ_STATUS 4)", what, status,
+                       irq_status));
+      if (!done_due && (irq_status != 32'h8 || status != 32'h2))
+        fail($sformatf("%s: STATUS %h IRQ_STATUS %h, expected aborted (STATUS 2, IRQ_STATUS 8)", what, status,
+                       irq_status));
+      if (status[1])
+        reg_write(REG_STATUS, 32'h2);
+      irq_clear_all();
+      cut_readback(site, write, done_due, old_data, new_data, rdata_before, what);
+      done = irq_status[2];
+    endtask
+
     static task test_abort_window();
       logic [63:0] k_s;
       logic [63:0] k_miss;
+      logic [63:0] k_rule;
+      logic [63:0] keys [$];
+      site_t sites [$];
       int dones [2];
       bit done;
 
@@ -3713,6 +4009,41 @@ package rme_bench_seq_pkg;
       drain();
       counter_check(PACKETS, 3);
       counter_check(BYTES, 3);
+
+      // targets off the lookup paths
+      k_rule = {48'h0123_4567_89ab, 16'd150};
+      keys = '{k_rule, k_miss};
+      sites.push_back('{MEM_NODE, 3, word_off_paths(3, MEM_NODE, keys)});
+      sites.push_back('{MEM_LEAF, 3, word_off_paths(3, MEM_LEAF, keys)});
+      sites.push_back('{MEM_BM_LOW, 3, word_off_paths(3, MEM_BM_LOW, keys)});
+      sites.push_back('{MEM_BM_HIGH, 3, word_off_paths(3, MEM_BM_HIGH, keys)});
+      sites.push_back('{MEM_ACTION, 0, unused_entry()});
+      sites.push_back('{MEM_PACKETS, 0, 77});
+      sites.push_back('{MEM_BYTES, 0, 77});
+
+      // STATUS across an abandoned wait
+      for (int delay = 0; delay < 6; delay++) begin
+        status_watch_abort('{MEM_PACKETS, 0, 77}, 1'b1, delay, 128'd0, 128'h1234, keys);
+        foreach (sites[i])
+          for (int write = 0; write < 2; write++)
+            status_watch_abort(sites[i], write, delay, random_data(sites[i].mem), random_data(sites[i].mem), keys);
+      end
+
+      // reset around each command end
+      dones = '{0, 0};
+      foreach (sites[i])
+        for (int write = 0; write < 2; write++)
+          for (int phase = 0; phase < 2; phase++)
+            for (int offset = -3; offset <= 4; offset++) begin
+              reset_cut_command(sites[i], write, offset, phase, keys, done);
+              dones[phase] += done;
+            end
+      foreach (sites[i])
+        if (sites[i].mem < MEM_PACKETS)
+          restore(sites[i].mem, sites[i].part, sites[i].index);
+      drain();
+      counters_check_all();
+      $display("abort window: %0d and %0d cut commands done on phases 0 and 1", dones[0], dones[1]);
     endtask
 
     // the checks of one sample point, with the pin copies up to date
