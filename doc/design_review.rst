@@ -442,3 +442,19 @@ registers now hold every finding for one cycle before the FIFO takes it.
      - ``+test=abort_window``: a core reset 0 to 24 edges after a counter
        write's slot on both ``cfg_clk`` phases, done held to the counter's
        value; runs S6 and S7
+   * - 45
+     - The slave decided done or aborted at its next ``cfg_clk`` edge from
+       the core's busy state and from the core reset as it stood at that
+       edge. A core reset that reached the engine between two ``cfg_clk``
+       edges let a ``STATUS`` read show a waiting command as neither busy
+       nor aborted, and a reset within one ``cfg_clk`` cycle after a
+       completion had the completed command reported aborted.
+     - serious
+     - The engine marks a software command that the core reset finds
+       waiting or in progress and keeps the mark until its next command.
+       The slave takes the outcome from that mark when busy falls, and
+       ``STATUS`` bit 1 reads set from the read that first shows bit 0 clear.
+     - ``+test=abort_window``: back-to-back ``STATUS`` reads across a reset
+       at four consecutive edges on both phases, and every memory code, read
+       and write, with the reset at each edge from *S* + *n* - 3 to
+       *S* + *n* + 4; run S8

@@ -661,11 +661,22 @@ pin high. The handshake then follows as under AXI4-Lite behaviour.
        which completes in full; every table.
 
 While the core domain is in reset, ``lk_valid`` is ignored and ``CMD`` writes
-answer SLVERR. A command that is waiting or in progress when the core reset
-reaches the engine is abandoned: ``STATUS`` bit 0 falls, bit 1 (aborted) and
-``IRQ_STATUS`` bit 3 are set, and software must repeat it. A bitmap write cut
-between its beats leaves the old word in place, since the partition discards
-the kept beat 0.
+answer SLVERR. Call *R* the ``clk`` edge at which the core domain enters
+reset, the third after ``rst_n`` falls. A command that is waiting or in
+progress at edge *R* is abandoned: ``STATUS`` bit 0 falls at edge *R*, bit 1
+(aborted) and ``IRQ_STATUS`` bit 3 are set, and software must repeat it.
+Every ``STATUS`` read that returns bit 0 clear for an abandoned command also
+returns bit 1 set, so a read never shows such a command as neither busy nor
+aborted. A command whose ``STATUS`` bit 0 fell at an edge before *R* has
+completed: it is reported done, with ``IRQ_STATUS`` bit 2, and its write is in
+place. With its last slot presented for edge *S*, a command is therefore done
+when *S* + *n* < *R* (*n* as in the completion table) and abandoned otherwise,
+in either ``cfg_clk`` phase.
+
+An abandoned write leaves the memory word or counter with either its old or
+its new value. A bitmap write cut between its beats leaves the old word in
+place, since the partition discards the kept beat 0. An abandoned read may or
+may not have loaded ``RDATA`` and ``STATUS`` bits 2 to 4.
 
 While either domain is in reset, no new command is accepted and the core's
 copy of the command toggle is loaded from the configuration side, so that

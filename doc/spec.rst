@@ -284,7 +284,12 @@ outputs low. The engine latches a whole command (memory, partition, index,
 data and mask) when it accepts it, and its busy state is core state, so a
 command that has reached the core completes even if the configuration domain
 is reset. A command that a core reset cuts off is reported as aborted, so
-that software repeats it. The exact cycles are in the interface page.
+that software repeats it. The slave samples the core only at ``cfg_clk``
+edges, and a completion and a core reset can both fall between two of them.
+The engine therefore marks a software command that the core reset finds
+waiting or in progress, and keeps the mark through the reset until it takes
+the next command. The slave decides done or aborted from that mark when it
+sees busy fall. The exact cycles are in the interface page.
 
 The command toggle needs care with one reset alone. Software's toggle lives in
 the configuration domain, and the core keeps a copy of its last accepted

@@ -43,6 +43,7 @@ module rme_cfg (
 
   input  logic         core_cmd_seen,
   input  logic         core_busy,
+  input  logic         core_abandoned,
   input  logic         core_read_corrected,
   input  logic         core_read_uncorrectable,
   input  logic         core_beat_error,
@@ -267,16 +268,21 @@ module rme_cfg (
   // busy, done and abort
   // The busy copy also takes a command accepted at this edge, so that a core
   // reset arriving before the core sees the toggle is still reported as an
-  // abort rather than losing the command silently.
+  // abort rather than losing the command silently. The outcome comes from the
+  // core's own mark, since a completion and a core reset can both fall between
+  // two cfg_clk edges. STATUS shows an abort from the edge at which busy is
+  // seen to fall, so no read finds the command neither busy nor aborted.
   logic       aborted;
+  logic       status_aborted;
   logic [3:0] irq_status;
   logic       done_event;
   logic       abort_event;
   logic [3:0] irq_set;
   logic [3:0] irq_clear;
 
-  assign done_event = busy_seen & ~busy & core_rst_n;
-  assign abort_event = busy_seen & ~core_rst_n;
+  assign done_event = busy_seen & ~busy & ~core_abandoned;
+  assign abort_event = busy_seen & ~busy & core_abandoned;
+  assign status_aborted = aborted | abort_event;
   assign irq_set = {abort_event, done_event, core_event_drop, core_scrub_uncorrectable};
   assign irq_clear = (write_fire & decoded_irq_clear) ? s_axi_wdata[3:0] : 4'd0;
 
@@ -325,7 +331,7 @@ module rme_cfg (
       WORD_ID: read_value = ID_VALUE;
       WORD_CONFIG: read_value = CONFIG_VALUE;
       WORD_CTRL: read_value = {30'd0, ctrl_event_enable, ctrl_scrub_enable};
-      WORD_STATUS: read_value = {27'd0, core_beat_error, core_read_uncorrectable, core_read_corrected, aborted, busy};
+      WORD_STATUS: read_value = {27'd0, core_beat_error, core_read_uncorrectable, core_read_corrected, status_aborted, busy};
       WORD_IRQ_STATUS: read_value = {28'd0, irq_status};
       WORD_IRQ_ENABLE: read_value = {28'd0, irq_enable};
       WORD_EV_DROP: read_value = core_ev_drop;

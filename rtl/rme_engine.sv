@@ -25,6 +25,7 @@ module rme_engine
   input  logic [127:0] cmd_mask,
   output logic         cmd_seen,
   output logic         busy,
+  output logic         abandoned,
   output logic         read_corrected,
   output logic         read_uncorrectable,
   output logic         beat_error,
@@ -333,6 +334,20 @@ module rme_engine
   assign done_index = index_q;
 
   assign busy = (phase_q != IDLE) && !scrub_q;
+
+  // Outcome of the last software command
+  // The slave samples the core on alternate edges only, so it cannot tell a
+  // completion from a core reset that follows it within a cfg_clk cycle. We
+  // mark a software command that the core reset finds waiting or in progress,
+  // and keep the mark through the core reset until the next command starts.
+  always_ff @(posedge clk) begin
+    if (!cfg_rst_n)
+      abandoned <= 1'b0;
+    else if (!rst_n)
+      abandoned <= abandoned | busy | (cmd_toggle != cmd_seen);
+    else if (accept_software)
+      abandoned <= 1'b0;
+  end
 
   // Read results are configuration registers kept in the core, so they keep
   // their value through a core reset and clear with the configuration reset.

@@ -276,6 +276,7 @@ module rme_top
   logic [127:0] cmd_mask;
   logic         cmd_seen;
   logic         engine_busy;
+  logic         cmd_abandoned;
   logic         read_corrected;
   logic         read_uncorrectable;
   logic         read_beat_error;
@@ -319,6 +320,7 @@ module rme_top
     .cmd_mask                (cmd_mask),
     .core_cmd_seen           (cmd_seen),
     .core_busy               (engine_busy),
+    .core_abandoned          (cmd_abandoned),
     .core_read_corrected     (read_corrected),
     .core_read_uncorrectable (read_uncorrectable),
     .core_beat_error         (read_beat_error),
@@ -378,6 +380,7 @@ module rme_top
     .cmd_mask            (cmd_mask),
     .cmd_seen            (cmd_seen),
     .busy                (engine_busy),
+    .abandoned           (cmd_abandoned),
     .read_corrected      (read_corrected),
     .read_uncorrectable  (read_uncorrectable),
     .beat_error          (read_beat_error),
