@@ -13,20 +13,12 @@ it was.
 
 ![Routed base top, run S7: west column, spine along the north edge, four partitions](runs/images/s7_rme_top_final.png)
 
-The design is **signed off**. The access engine's repair (commit 8573fd8)
-changed the top's RTL, so both tops of both revisions were built again.
-One `make -j3 signoff SIGNOFF_FLAGS=--record` of 8573fd8 from an empty
-build folder (run S6) rebuilt both partitions as in S5 and both tops, and
-failed the base top on two slews. The flow of commit 80b51e2 then rebuilt
-both tops from the tree step on S6's placed tops (run S7,
-`runs/s6-s7-engine-repair.rst`). That gave `SIGNOFF PASS rme_top` and
-`SIGNOFF PASS rme_top_narrow` (28 checks passed at each), beside S6's
-`SIGNOFF PASS rme_part` and `SIGNOFF PASS rme_part_narrow` (27 each), and
-every own script that reads a top passed on both revisions. One
-`make signoff` of 80b51e2 as a single command has not been run; S6's
-databases through placement are those it would build, since the flow
-changed only from the tree step on. Figures below name the run that made
-them.
+The design is **not signed off** on its present RTL. The command outcome
+mend (commit d803575) changed the top's RTL after the last sign-off, so
+both tops must be built again. One `make -j3 signoff SIGNOFF_FLAGS=--record`
+from a clean checkout (run S8) is what signs it off. The figures below are
+those of the RTL before the mend, from runs S6 (partitions) and S7 (tops),
+and each names its run.
 
 ## Targets and measured results
 
