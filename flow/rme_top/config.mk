@@ -159,7 +159,11 @@ export TOP_GRT_HOLD_SETUP_GUARD = 20
 # detailed routing, which shows what is left.
 export GLOBAL_ROUTE_ARGS = -congestion_iterations 30 -allow_congestion -verbose
 # Detailed routing stops after 20 rounds and reports the violations left.
+# While it runs, the partitions' blockages on M2, M4 and M6 reach 0.1 um
+# further out at their west and east sides (flow/scripts/top_drt_margin.tcl).
 export DETAILED_ROUTE_END_ITERATION = 20
+export PRE_DETAIL_ROUTE_TCL = flow/scripts/top_drt_margin.tcl
+export POST_DETAIL_ROUTE_TCL = flow/scripts/top_drt_margin_remove.tcl
 export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M7
 export SKIP_ANTENNA_REPAIR = 1

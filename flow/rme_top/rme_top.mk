@@ -129,7 +129,8 @@ $(TOP_RESULTS)/4_cts.odb: $(TOP_RESULTS)/3_place.odb $(TOP_CTS_HOOKS) \
 TOP_ROUTE_SLEW_MARGIN ?= 30
 $(TOP_RESULTS)/5_3_fillcell.odb: $(TOP_RESULTS)/4_cts.odb flow/scripts/top_pre_grt.tcl flow/scripts/top_align_partitions.tcl \
 		flow/scripts/top_grt_hold.tcl flow/scripts/top_grt_bridge.tcl flow/scripts/top_hold_cells.tcl \
-		flow/scripts/top_clock_procs.tcl flow/rme_top/rme_top.mk
+		flow/scripts/top_clock_procs.tcl flow/scripts/top_drt_margin.tcl flow/scripts/top_drt_margin_remove.tcl \
+		flow/rme_top/rme_top.mk
 	$(TOP_LATE_FLOW) NUM_CORES=$(TOP_ROUTE_CORES) SLEW_MARGIN=$(TOP_ROUTE_SLEW_MARGIN) do-route
 	rm -f $(TOP_RESULTS)/5_route.odb
 
