@@ -16,7 +16,7 @@ it was.
 The design is **not signed off** on its present RTL. The command outcome
 mend (commit d803575) changed the top's RTL after the last sign-off, so
 both tops must be built again. One `make -j3 signoff SIGNOFF_FLAGS=--record`
-from a clean checkout (run S8) is what signs it off. The figures below are
+from a clean checkout of the present flow (run S9) is what signs it off. The figures below are
 those of the RTL before the mend, from runs S6 (partitions) and S7 (tops),
 and each names its run.
 
