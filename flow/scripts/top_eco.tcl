@@ -19,8 +19,10 @@
 # * an SRAM input that still misses hold gets its macro's clock buffer,
 #   then the SRAM trunk's stages above it, a faster flavour while the
 #   macro's hold rises and setup keeps;
-# * the capture leaf of the worst setup path takes a slower flavour where
-#   that raises setup slack without a hold miss at the leaf's registers;
+# * the capture leaf of each register-to-register endpoint short of
+#   TOP_ECO_SETUP_MARGIN, then the stages that feed only that leaf, take a
+#   slower flavour where that raises setup slack without a hold miss at the
+#   leaf's registers;
 # * the leaf of a port register that lies more than TOP_ECO_PORT_SKEW ps
 #   from its clock's mean arrival at SS or FF, and the stages and clock
 #   gate in front of it that feed only it, take the flavour that moves it
@@ -82,7 +84,7 @@ set setup_swaps [setup_by_flavour $::env(TOP_ECO_HOLD_MARGIN) $::env(TOP_ECO_SET
 set hold_swaps [hold_by_flavour $::env(TOP_ECO_HOLD_MARGIN) $::env(TOP_ECO_HOLD_SETUP_GUARD) \
   $::env(TOP_ECO_HOLD_MARGIN) $::env(TOP_ECO_HOLD_SETUP_GUARD) 0 4]
 set macro_swaps [macro_hold_by_clock_flavour $::env(TOP_ECO_HOLD_MARGIN) $::env(TOP_ECO_SETUP_MARGIN)]
-set leaf_swaps [setup_by_clock_flavour $::env(TOP_ECO_HOLD_MARGIN) 8]
+set leaf_swaps [setup_by_clock_flavour $::env(TOP_ECO_HOLD_MARGIN) $::env(TOP_ECO_SETUP_MARGIN) 8]
 set port_swaps [port_skew_by_flavour $::env(TOP_ECO_PORT_SKEW) $::env(TOP_ECO_HOLD_MARGIN) 12]
 set level_swaps [level_skew_by_flavour $::env(TOP_ECO_LEVEL_SKEW) $::env(TOP_ECO_SETUP_MARGIN) $::env(TOP_ECO_HOLD_MARGIN)]
 # Inputs again, once the copies have moved, to the margin beyond flat

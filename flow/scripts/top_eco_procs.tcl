@@ -362,39 +362,71 @@ proc hold_swap_setup {cell end} {
 }
 
 # Setup by the capture clock's flavour
-# Where a register-to-register path still misses setup, its capture
-# register's leaf buffer may take a slower flavour: every register on that
-# leaf is then clocked a little later. The swap stands only where the
-# design's setup slack rises and its hold slack stays above hold_margin.
-proc setup_by_clock_flavour {hold_margin rounds} {
+# Where register-to-register paths still fall short of setup_margin, the
+# capture register's leaf buffer, then the stages in front of it that feed
+# only that leaf, may take a slower flavour: every register on the leaf is
+# then clocked a little later. Each such endpoint's leaf is tried, not only
+# the worst path's: in run C14 the worst path's leaf could not help, while
+# four drop counter endpoints behind another leaf stayed 8.6 ps short, and
+# one step on that leaf left them 0.1 ps over (run C15). A swap stands only
+# where the design's worst setup slack rises and the leaf's hold slack stays
+# above hold_margin. The summed shortfall under setup_margin is not asked to
+# shrink: the registers on a later leaf launch later, so it grew from 61.6
+# to 143.8 ps on that swap while every path still met setup (run C17).
+proc setup_by_clock_flavour {hold_margin setup_margin rounds} {
   set swaps 0
+  set tried {}
   for {set round 1} {$round <= $rounds} {incr round} {
-    set wns [worst_slack max]
-    if {$wns >= 0} break
-    set path [lindex [find_timing_paths -path_delay max -group_path_count 1] 0]
-    set end [get_property $path endpoint]
-    set clock_pin [get_pins -quiet -of_objects [get_cells -of_objects $end] -filter "is_clock == 1"]
-    if {[llength $clock_pin] != 1} break
-    set driver [get_pins -quiet -of_objects [get_nets -of_objects $clock_pin] -filter "direction == output"]
-    if {[llength $driver] != 1} break
-    set leaf [get_cells -of_objects $driver]
-    if {![regexp {^BUF} [get_property $leaf ref_name]]} break
-    set hold_before [leaf_hold $leaf]
-    set tns [total_slack max]
-    set old [swap_flavour $leaf 1]
-    if {$old eq ""} break
-    set new_wns [worst_slack max]
-    set new_tns [total_slack max]
-    set new_hold [leaf_hold $leaf]
-    if {$new_wns <= $wns || $new_tns < $tns || $new_hold < min($hold_before, $hold_margin)} {
-      puts [format "ECO setup: leaf %s to %s not kept: WNS %.1f to %.1f ps, TNS %.1f to %.1f ps, hold at its registers %.1f to %.1f ps" \
-        [get_full_name $leaf] [get_property $leaf ref_name] $wns $new_wns $tns $new_tns $hold_before $new_hold]
-      restore_master $leaf $old
-      break
+    if {[worst_slack max] >= $setup_margin} break
+    set leaves {}
+    foreach path [find_timing_paths -path_delay max -group_path_count 1000 -endpoint_path_count 1 -slack_max $setup_margin] {
+      if {[string first / [get_full_name [get_property $path startpoint]]] < 0} continue
+      set end [get_property $path endpoint]
+      set clock_pin [get_pins -quiet -of_objects [get_cells -of_objects $end] -filter "is_clock == 1"]
+      if {[llength $clock_pin] != 1} continue
+      set leaf [clock_driver $clock_pin]
+      if {$leaf eq "" || ![regexp {^BUF} [get_property $leaf ref_name]]} continue
+      set name [get_full_name $leaf]
+      if {$name in $tried || $name in [lmap cell $leaves { get_full_name $cell }]} continue
+      lappend leaves $leaf
     }
-    puts [format "ECO setup: leaf %s %s to %s, WNS %.1f to %.1f ps, TNS %.1f to %.1f ps, hold at its registers %.1f to %.1f ps" \
-      [get_full_name $leaf] $old [get_property $leaf ref_name] $wns $new_wns $tns $new_tns $hold_before $new_hold]
-    incr swaps
+    if {$leaves eq ""} break
+    set kept 0
+    foreach leaf $leaves {
+      lappend tried [get_full_name $leaf]
+
+      # The leaf, then the stages in front of it that feed only the leaf
+      set stages {}
+      set stage $leaf
+      while {$stage ne "" && [llength $stages] < 4} {
+        lappend stages $stage
+        set stage [clock_driver [clock_stage_input $stage]]
+        if {$stage ne "" && [llength [get_pins -of_objects [get_nets -of_objects \
+            [get_pins -of_objects $stage -filter "direction == output"]] -filter "direction == input"]] != 1} {
+          break
+        }
+      }
+      foreach stage $stages {
+        set wns [worst_slack max]
+        if {$wns >= $setup_margin} break
+        set hold_before [leaf_hold $leaf]
+        set old [swap_flavour $stage 1]
+        if {$old eq ""} continue
+        set new_wns [worst_slack max]
+        set new_hold [leaf_hold $leaf]
+        if {$new_wns <= $wns || $new_hold < min($hold_before, $hold_margin)} {
+          puts [format "ECO setup: leaf stage %s to %s not kept: WNS %.1f to %.1f ps, hold at its registers %.1f to %.1f ps" \
+            [get_full_name $stage] [get_property $stage ref_name] $wns $new_wns $hold_before $new_hold]
+          restore_master $stage $old
+          break
+        }
+        puts [format "ECO setup: leaf stage %s %s to %s, WNS %.1f to %.1f ps, hold at its registers %.1f to %.1f ps" \
+          [get_full_name $stage] $old [get_property $stage ref_name] $wns $new_wns $hold_before $new_hold]
+        incr swaps
+        incr kept
+      }
+    }
+    if {$kept == 0} break
   }
   puts "ECO setup: $swaps leaf flavour swaps"
   return $swaps
