@@ -455,6 +455,6 @@ registers now hold every finding for one cycle before the FIFO takes it.
        The slave takes the outcome from that mark when busy falls, and
        ``STATUS`` bit 1 reads set from the read that first shows bit 0 clear.
      - ``+test=abort_window``: back-to-back ``STATUS`` reads across a reset
-       at four consecutive edges on both phases, and every memory code, read
+       at six consecutive edges on both phases, and every memory code, read
        and write, with the reset at each edge from *S* + *n* - 3 to
-       *S* + *n* + 4; run S8
+       *S* + *n* + 4; the top sign-off bench of runs C12 to C18

@@ -17,10 +17,13 @@ share the RTL, the ports, the constraints and the scripts, and the narrowed
 one is built with ``REVISION=narrow``. Where this page names no revision,
 what it says holds for both.
 
-Every level of both revisions is signed off. Both partitions were rebuilt
-from committed files into an empty build folder in run S6, with the figures
-of runs P5 and PN1, and both tops were built through placement in S6 and
-from the tree step on in run S7.
+The present RTL is not yet signed off. Commit d803575 changed the top's
+RTL after the last sign-off, and no ``make signoff`` of the present flow has
+run to the end. The figures on this page come from runs S6 (partitions,
+with the figures of runs P5 and PN1) and S7 (tops) on the RTL before that
+change. Trial builds of the present RTL and flow on S6's partitions (run
+C18) pass sign-off's timing with +16.4 ps (base) and +0.1 ps (narrowed) of
+setup at SS and +8.5 and +7.9 ps of hold at FF.
 
 Outline
 -------

@@ -100,7 +100,7 @@ estimates.
      - -61.6 (FF)
      - 3,874
      - not routed
-     - 
+     -
      - `T3 <t3-top-clock-tree.rst>`_
    * - T4
      - ``rme_top``
@@ -110,7 +110,7 @@ estimates.
      - -37.3 (flow)
      - 204 (probe)
      - not routed
-     - 
+     -
      - `T4 <t4-top-floorplan-clock.rst>`_
    * - T5
      - ``rme_top``
@@ -495,3 +495,63 @@ estimates.
      - 0 / 0
      - 2,236 / 2,210
      - `S6 and S7 <s6-s7-engine-repair.rst>`_
+   * - C12
+     - ``rme_top``
+     - base top of d803575 on S6's partitions, from synthesis: SIGNOFF FAIL on one M2 spacing violation that the router kept from round 6 to 20 (and on ``levels``, the scratch clone's)
+     - +6.7
+     - 0
+     - +8.0 (FF)
+     - 0
+     - 1
+     - 2,204
+     - `C12 to C18, S8 and S9 <s8-s9-command-outcome.rst>`_
+   * - S8
+     - all four
+     - ``make signoff`` of 3963065 (the RTL of d803575), stopped in the tops' tree step after C12
+     - not reached
+     -
+     -
+     -
+     -
+     -
+     - `C12 to C18, S8 and S9 <s8-s9-command-outcome.rst>`_
+   * - C13
+     - ``rme_top``
+     - C12's global route, routed with the 0.1 um margins beside the partitions (76872d9), then ECO, final stage and sign-off: every check passes but ``levels``
+     - +5.5
+     - 0
+     - +7.9 (FF)
+     - 0
+     - 0
+     - 2,204
+     - `C12 to C18, S8 and S9 <s8-s9-command-outcome.rst>`_
+   * - S9
+     - all four
+     - ``make signoff`` of 47c121b: both partitions SIGNOFF PASS; stopped in the tops' tree step after C14
+     - not reached
+     -
+     -
+     -
+     -
+     -
+     - `C12 to C18, S8 and S9 <s8-s9-command-outcome.rst>`_
+   * - C14
+     - ``rme_top_narrow``
+     - narrowed top of 47c121b on S6's narrowed partition: setup at SS -8.56 ps on the drop counter (four endpoints)
+     - -8.6
+     - -21.6
+     -
+     - 0
+     - 0
+     -
+     - `C12 to C18, S8 and S9 <s8-s9-command-outcome.rst>`_
+   * - C15 to C18
+     - both tops
+     - ECO's capture leaf step over every endpoint short of setup (351473a) on the routed C13 and C14 tops; C18 finished and signed off: every check passes but ``levels``
+     - +16.4 / +0.1
+     - 0 / 0
+     - +8.5 / +7.9 (FF)
+     - 0 / 0
+     - 0 / 0
+     - 2,204 / 2,212
+     - `C12 to C18, S8 and S9 <s8-s9-command-outcome.rst>`_

@@ -11,14 +11,19 @@ are two revisions: the base, and a narrowed one that gives the east
 neighbour a strip of 7% of the base's width and keeps every other pin where
 it was.
 
-![Routed base top, run S7: west column, spine along the north edge, four partitions](runs/images/s7_rme_top_final.png)
+![Routed base top, trial run C18: west column, spine along the north edge, four partitions](runs/images/c18_rme_top_final.png)
 
-The design is **not signed off** on its present RTL. The command outcome
-mend (commit d803575) changed the top's RTL after the last sign-off, so
-both tops must be built again. One `make -j3 signoff SIGNOFF_FLAGS=--record`
-from a clean checkout of the present flow (run S9) is what signs it off. The figures below are
-those of the RTL before the mend, from runs S6 (partitions) and S7 (tops),
-and each names its run.
+The design is **not signed off** on its present RTL. Commit d803575 changed
+the top's RTL (the command outcome on a core reset), and no `make signoff`
+of the present flow has run to the end since. Runs S8 and S9 were stopped,
+S9 after both partitions had passed sign-off, once trial builds of the tops
+on S6's partitions showed a routing violation in the base (run C12) and a
+setup miss in the narrowed top (run C14). The flow now has a fix for each
+(commits 76872d9 and 351473a), and with both the trial tops of run C18 pass
+sign-off's timing, routing and physical checks
+(`runs/s8-s9-command-outcome.rst`). The figures below are those of the RTL
+before the mend, from runs S6 (partitions) and S7 (tops), and each names
+its run.
 
 ## Targets and measured results
 
@@ -53,28 +58,31 @@ the design is neither padded nor cut.
 Closed: specification, interface and integration notes for both revisions
 (`doc/`), the reference model (`model/`), the RTL (`rtl/`), the
 self-checking benches (`tb/`), constraints by level and mode
-(`constraints/`), both levels' flows with our own floorplan, power grid,
-scan, clock, repair and post-route ECO hooks (`flow/`), sign-off of all
-four levels on the RTL of 8573fd8 (partitions in S6, tops in S7), and on
-both revisions' tops of S7: flat timing, level skew, the pin comparison,
-scan shift through every chain, scan paths, view agreement, the IR sum
-and estimate, the SLVT share and the top's floorplan check, each beside
-its fault twin, and the hand-off views (`make handoff`, into
-`build/handoff/base` and `build/handoff/narrow`). Four-state passes on
-the RTL of 80b51e2 (S7). The partitions' floorplan checks last ran in S5,
-on the same partition flow and sources.
+(`constraints/`), and both levels' flows with our own floorplan, power
+grid, scan, clock, repair and post-route ECO hooks (`flow/`). Sign-off of
+all four levels and every own script passed on the RTL of 8573fd8
+(partitions in S6, tops in S7). On the present RTL, both partitions passed
+sign-off in S9, the trial tops of C18 passed sign-off's checks except the
+one that asks for partitions signed off on the same RTL (`levels`), and
+four-state passes.
 
-Open: nothing stands in `signoff/pending`. Noticed and left as it is:
+Open, with `signoff/pending` listing the narrowed top's setup miss of C14:
 
-* One `make signoff` of the current flow as a single command has not been
-  run. S6 ran it on 8573fd8, whose flow differs only in the clock leaf split
-  and the route stage's slew margin, and S7 ran the flow of 80b51e2 from
-  the tree step on S6's placed tops.
-* The narrowed top's ECO log ends with a setup reading at SS of about
-  -1.1 to -1.6 ns after its last step, where every step before it and
-  sign-off read +9.5 to +10.6 ps on the same database (S6, S7). The cause
-  was not looked for.
-* Base flat hold at FF stands at +3.8 ps on its nearest path (S7). The
+* One `make signoff` of the present flow from a clean checkout. It is the
+  run that signs off the present RTL, with the own scripts and hand-off
+  views of both revisions, none of which ran on the trial tops.
+* The leaf step of commit 351473a leaves the narrowed top's drop counter
+  paths 0.1 ps over setup at SS in the ECO's reading (C18), with no margin.
+  The path is a 32-bit sum in one cycle whose launch leaf lies 48 ps after
+  the clock mean.
+
+Noticed and left as it is:
+
+* The ECO log of both tops now ends with a setup reading at SS of about
+  -1.1 ns after its last step, where every step before it and sign-off
+  read the database as passing (C18; the narrowed top showed it in S6 and
+  S7 as well). The cause was not looked for.
+* Base flat hold at FF stood at +3.8 ps on its nearest path (S7). The
   west port registers' clock comes over a long wire from the spine whose
   delay does not scale from SS to FF as the cells do, and the global route
   stage reads their setup at SS about 23 ps below the routed top (C7 to
@@ -83,6 +91,12 @@ Open: nothing stands in `signoff/pending`. Noticed and left as it is:
   failed check from one that could not run by exit status, since both
   scripts exit with 1 in either case. Each twin then looks for the line that
   names its damage, so a run that stops early still fails the twin.
+* The top bench's abort cases (`+test=abort_window`) run with one seed,
+  one target word a memory code (partition 3 for codes 0 to 3), a fixed gap
+  of three edges between a bitmap write's slots, the scrubber off and a
+  reset pulse of three cycles. Their limits of "busy until R+8" and "no
+  abort shown before R" are the bench's own reading, since the interface
+  page gives no latency for the abort to show.
 
 ### Surviving mutants
 
