@@ -457,4 +457,4 @@ registers now hold every finding for one cycle before the FIFO takes it.
      - ``+test=abort_window``: back-to-back ``STATUS`` reads across a reset
        at six consecutive edges on both phases, and every memory code, read
        and write, with the reset at each edge from *S* + *n* - 3 to
-       *S* + *n* + 4; the top sign-off bench of runs C12 to C18
+       *S* + *n* + 4; run S10

@@ -17,13 +17,11 @@ share the RTL, the ports, the constraints and the scripts, and the narrowed
 one is built with ``REVISION=narrow``. Where this page names no revision,
 what it says holds for both.
 
-The present RTL is not yet signed off. Commit d803575 changed the top's
-RTL after the last sign-off, and no ``make signoff`` of the present flow has
-run to the end. The figures on this page come from runs S6 (partitions,
-with the figures of runs P5 and PN1) and S7 (tops) on the RTL before that
-change. Trial builds of the present RTL and flow on S6's partitions (run
-C18) pass sign-off's timing with +16.4 ps (base) and +0.1 ps (narrowed) of
-setup at SS and +8.5 and +7.9 ps of hold at FF.
+Every level of both revisions is signed off, by one ``make signoff`` of
+commit 351473a from an empty build folder (run S10). Figures on this page
+that name runs S6 and S7 were taken on the RTL before commit d803575, which
+changed the top's command outcome logic by one register and a few gates;
+S10's own figures are in its run record and the README.
 
 Outline
 -------
@@ -299,8 +297,8 @@ The committed run records give only these insertion figures:
      - T6
    * - ``cfg_clk`` bridge registers against those of ``clk``, routed
      - SS, FF
-     - +18.3 ps, -11.5 ps (limit 30); narrowed +12.8 ps, -4.2 ps
-     - S7, level skew; balanced again after global routing
+     - +16.6 ps, -10.1 ps (limit 30); narrowed +15.8 ps, -3.3 ps
+     - S10, level skew; balanced again after global routing
 
 The routed insertion delay of each clock pin at each corner is given by the
 hand-off Liberty of each revision, and the step that writes each view also
@@ -410,30 +408,30 @@ each partition copy with the partition run's own measured power.
      - 1.0%
      - PN1
    * - ``rme_top``, base
-     - 1.48%
+     - 1.49%
      - 1.96%
      - 2.0%
-     - S7
+     - S10
    * - both levels, base
      - 2.09%
      - 2.46%
      - 3.0%
-     - IR sum on S7 and P5
+     - IR sum on S10
    * - ``rme_top``, narrowed
      - 1.49%
      - 1.97%
      - 2.0%
-     - S7
+     - S10
    * - both levels, narrowed
      - 2.01%
      - 2.47%
      - 3.0%
-     - IR sum on S7 and PN1
+     - IR sum on S10
 
 At the requirements' macro powers, ``make ir-estimate`` puts the top's drop
-at 0.75% VDD and 0.73% VSS in the base and 0.71% VDD and 0.79% VSS in the
-narrowed top (run S7). Its calibration at sign-off's powers reads within 7%
-of sign-off (1.38% and 2.00% against 1.48% and 1.96% on the base). These are
+at 0.74% VDD and 0.77% VSS in the base and 0.69% VDD and 0.76% VSS in the
+narrowed top (run S10). Its calibration at sign-off's powers reads within 7%
+of sign-off (1.38% and 2.00% against 1.49% and 1.96% on the base). These are
 estimates, beside the signed-off figures above.
 
 Every figure in this table rests on the SRAM powers below and is an
@@ -478,11 +476,11 @@ pin more slowly; with the tabled views, ``make view-agreement`` on T8's
 sign-off outputs read 4.67 ps for hold and 3.77 ps for setup at SS, and
 2.91 ps and 2.62 ps at FF (limit 8 ps). Flat timing of T8 passes every
 partition and boundary path and fails only on the top's own paths. On the
-rebuilt tops of run S7, ``make view-agreement`` reads the views optimistic
-by at most 6.07 ps for hold and 2.32 ps for setup at SS on the base, and
-5.16 ps and 3.64 ps on the narrowed top. Flat timing passes whole on both,
-with the top's own hold paths at FF the nearest (+3.8 ps on the base and
-+4.9 ps on the narrowed top). Each revision uses its
+tops of run S10, ``make view-agreement`` reads the views optimistic by at
+most 4.53 ps for hold and 3.68 ps for setup at SS on the base, and 5.29 ps
+and 2.18 ps on the narrowed top. Flat timing passes whole on both, with the
+top's own paths the nearest: hold at FF +4.8 ps on the base, and setup at
+SS +0.1 ps on the narrowed top's drop counter. Each revision uses its
 own partition's views, base from P5 and narrowed from PN1, and they are not
 interchangeable.
 

@@ -504,7 +504,7 @@ estimates.
      - 0
      - 1
      - 2,204
-     - `C12 to C18, S8 and S9 <s8-s9-command-outcome.rst>`_
+     - `C12 to C18, S8 to S10 <s8-s10-command-outcome.rst>`_
    * - S8
      - all four
      - ``make signoff`` of 3963065 (the RTL of d803575), stopped in the tops' tree step after C12
@@ -514,7 +514,7 @@ estimates.
      -
      -
      -
-     - `C12 to C18, S8 and S9 <s8-s9-command-outcome.rst>`_
+     - `C12 to C18, S8 to S10 <s8-s10-command-outcome.rst>`_
    * - C13
      - ``rme_top``
      - C12's global route, routed with the 0.1 um margins beside the partitions (76872d9), then ECO, final stage and sign-off: every check passes but ``levels``
@@ -524,7 +524,7 @@ estimates.
      - 0
      - 0
      - 2,204
-     - `C12 to C18, S8 and S9 <s8-s9-command-outcome.rst>`_
+     - `C12 to C18, S8 to S10 <s8-s10-command-outcome.rst>`_
    * - S9
      - all four
      - ``make signoff`` of 47c121b: both partitions SIGNOFF PASS; stopped in the tops' tree step after C14
@@ -534,7 +534,7 @@ estimates.
      -
      -
      -
-     - `C12 to C18, S8 and S9 <s8-s9-command-outcome.rst>`_
+     - `C12 to C18, S8 to S10 <s8-s10-command-outcome.rst>`_
    * - C14
      - ``rme_top_narrow``
      - narrowed top of 47c121b on S6's narrowed partition: setup at SS -8.56 ps on the drop counter (four endpoints)
@@ -544,7 +544,7 @@ estimates.
      - 0
      - 0
      -
-     - `C12 to C18, S8 and S9 <s8-s9-command-outcome.rst>`_
+     - `C12 to C18, S8 to S10 <s8-s10-command-outcome.rst>`_
    * - C15 to C18
      - both tops
      - ECO's capture leaf step over every endpoint short of setup (351473a) on the routed C13 and C14 tops; C18 finished and signed off: every check passes but ``levels``
@@ -554,4 +554,16 @@ estimates.
      - 0 / 0
      - 0 / 0
      - 2,204 / 2,212
-     - `C12 to C18, S8 and S9 <s8-s9-command-outcome.rst>`_
+     - `C12 to C18, S8 to S10 <s8-s10-command-outcome.rst>`_
+   * - S10
+     - all four
+     - ``make signoff`` from an empty build folder of 351473a (router margins
+       and the ECO's leaf step): SIGNOFF PASS at all four levels, every own
+       script and fault twin passes, hand-off views written
+     - +16.4 / +0.1
+     - 0 / 0
+     - +8.5 / +7.9 (FF)
+     - 0 / 0
+     - 0 / 0
+     - 2,204 / 2,212
+     - `C12 to C18, S8 to S10 <s8-s10-command-outcome.rst>`_

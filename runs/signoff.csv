@@ -29,33 +29,33 @@ rme_part_narrow,timed_endpoints,13594
 rme_part_narrow,wire_length_um,115767
 rme_top,bench_latency_cycles,17
 rme_top,bench_lookups_gps,1.1905
-rme_top,cell_area_um2,2236.48
+rme_top,cell_area_um2,2203.91
 rme_top,core_area_um2,65696.5
 rme_top,die_area_um2,66928.8
 rme_top,excepted_endpoints,64
 rme_top,exceptions,8
-rme_top,hold_slack_ns,0.009133
+rme_top,hold_slack_ns,0.008486
 rme_top,max_delays_ns,10.8333
 rme_top,multicycles,3
 rme_top,period_ns,0.833333
-rme_top,power_mw,174.18
-rme_top,setup_slack_ns,0.009209
-rme_top,synth_cells,10744
-rme_top,timed_endpoints,11968
-rme_top,wire_length_um,324641
+rme_top,power_mw,174.022
+rme_top,setup_slack_ns,0.016368
+rme_top,synth_cells,10706
+rme_top,timed_endpoints,11972
+rme_top,wire_length_um,323057
 rme_top_narrow,bench_latency_cycles,17
 rme_top_narrow,bench_lookups_gps,1.1905
-rme_top_narrow,cell_area_um2,2209.61
+rme_top_narrow,cell_area_um2,2212.03
 rme_top_narrow,core_area_um2,61066.8
 rme_top_narrow,die_area_um2,62237.1
 rme_top_narrow,excepted_endpoints,64
 rme_top_narrow,exceptions,8
-rme_top_narrow,hold_slack_ns,0.004902
+rme_top_narrow,hold_slack_ns,0.00786
 rme_top_narrow,max_delays_ns,10.8333
 rme_top_narrow,multicycles,3
 rme_top_narrow,period_ns,0.833333
-rme_top_narrow,power_mw,173.984
-rme_top_narrow,setup_slack_ns,0.010636
-rme_top_narrow,synth_cells,10744
-rme_top_narrow,timed_endpoints,11968
-rme_top_narrow,wire_length_um,313876
+rme_top_narrow,power_mw,174.136
+rme_top_narrow,setup_slack_ns,0.000147
+rme_top_narrow,synth_cells,10706
+rme_top_narrow,timed_endpoints,11972
+rme_top_narrow,wire_length_um,314451

@@ -1,5 +1,5 @@
-Runs C12 to C18, S8 and S9: the tops after the command outcome mend
-===================================================================
+Runs C12 to C18 and S8 to S10: the tops after the command outcome mend
+======================================================================
 
 Commit d803575 changed the top's RTL (``rme_engine``, ``rme_cfg``,
 ``rme_top``). The engine now marks a software command that the core reset
@@ -168,17 +168,86 @@ mutants and DRC among them.
 The narrowed top's +0.1 ps leaves no margin: the next stage that could
 help is the drop counter's sum itself, which takes the whole cycle.
 
-.. image:: images/c18_rme_top_final.png
-   :alt: Routed base top of trial run C18
+S10: ``make signoff`` of 351473a
+--------------------------------
 
-What was not run
-----------------
+S10 ran ``make -j3 signoff SIGNOFF_FLAGS=--record`` in a fresh clone of
+351473a, with both fixes, from an empty build folder, at the thread counts
+of runs S3 to S9. It gave SIGNOFF PASS at all four levels, and all 51
+recorded steps, own scripts and fault twins included, ended with exit
+status 0. The hand-off target then wrote the views of each level and
+revision.
 
-No ``make signoff`` of the present flow (351473a) ran to the end, so the
-present RTL is not signed off, and ``signoff/pending`` holds the narrowed
-top's setup miss of C14. The trial runs used S6's partitions, which S9 had
-rebuilt and signed off from the same sources before it was stopped. The own
-scripts (flat timing, level skew, scan shift, view agreement, IR sum and
-estimate, SLVT share, floorplan checks, pin comparison) and the hand-off
-views were not run on any of the trial tops. The four-state simulation and
-its fault twin were run by hand on the present RTL and passed.
+.. code-block:: text
+
+   SIGNOFF PASS rme_part: 27 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults, record
+   SIGNOFF PASS rme_part_narrow: 27 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults, record
+   SIGNOFF PASS rme_top: 28 passed; not applicable: lock, frozen, antenna, rebuilt, faults, record
+   SIGNOFF PASS rme_top_narrow: 28 passed; not applicable: lock, frozen, antenna, rebuilt, faults, record
+   PIN COMPARISON PASSED: 269 west, north and south pins in place, 33 east pins in order
+
+The partitions came out as in S5, S6 and S9, and the tops as in C18: the
+base's global route read the same slacks as C12's to the last digit, and its
+ECO made the same 93 setup, 2 leaf, 17 port leaf and 11 level swaps.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - S7 base
+     - S10 base
+     - S7 narrowed
+     - S10 narrowed
+   * - sign-off setup at SS, hold at FF
+     - +9.2 ps, +9.1 ps
+     - +16.4 ps, +8.5 ps
+     - +10.6 ps, +4.9 ps
+     - +0.1 ps, +7.9 ps
+   * - worst slew, data (limit 320 ps at SS)
+     - 273.6 ps
+     - 265.5 ps
+     - 295.7 ps
+     - 277.7 ps
+   * - worst clock slew at TT (limit 60 ps)
+     - 35.0 ps
+     - 42.4 ps
+     - 33.1 ps
+     - 36.3 ps
+   * - port skew at SS, ``clk`` and ``cfg_clk``
+     - 24.4 ps, 24.3 ps
+     - 24.3 ps, 21.3 ps
+     - 24.8 ps, 20.9 ps
+     - 25.2 ps, 24.5 ps
+   * - ``make flat-timing``: FF hold, SS setup
+     - +3.8 ps; +4.5 ps
+     - +4.8 ps; +13.2 ps
+     - +4.9 ps; +10.6 ps
+     - +7.9 ps; +0.1 ps
+   * - cell area (um2), power
+     - 2,236.5, 174.2 mW
+     - 2,203.9, 174.0 mW
+     - 2,210, 174.0 mW
+     - 2,212.0, 174.1 mW
+
+.. code-block:: text
+
+   flat_timing func FF hold wns 0.0048 ns tns 0.0000 ns failing 0 of 31752 partition 0.0127 top 0.0048 boundary 0.0519 PASS   (base)
+   flat_timing func SS setup wns 0.0001 ns tns 0.0000 ns failing 0 of 31756 partition 0.0321 top 0.0001 boundary 0.0421 PASS   (narrowed)
+   level_clock_skew SS port registers 604 worst u_events.ev_valid$_SDFF_PN0_ offset 0.0243 ns limit 0.0300 ns PASS   (base)
+   ir_sum VSS partition 0.502 % top 1.958 % sum 2.460 % (at most 3.0) PASS   (base)
+
+``runs/signoff.csv`` holds S10's figures of all four levels, from its
+``--record``. The narrowed top's setup margin is the 0.1 ps that the ECO's
+leaf step left on the drop counter: it passes sign-off, and it has nothing
+to spare.
+
+.. image:: images/s10_rme_top_final.png
+   :alt: Routed base top of run S10
+
+Noticed and left alone
+----------------------
+
+* The ECO log of both tops ends with a setup reading at SS of about -1.1 ns
+  after its last step (-1134.8 ps on the base in S10), where every step
+  before it and sign-off read the database as passing. The cause was not
+  looked for.

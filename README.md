@@ -11,42 +11,38 @@ are two revisions: the base, and a narrowed one that gives the east
 neighbour a strip of 7% of the base's width and keeps every other pin where
 it was.
 
-![Routed base top, trial run C18: west column, spine along the north edge, four partitions](runs/images/c18_rme_top_final.png)
+![Routed base top, run S10: west column, spine along the north edge, four partitions](runs/images/s10_rme_top_final.png)
 
-The design is **not signed off** on its present RTL. Commit d803575 changed
-the top's RTL (the command outcome on a core reset), and no `make signoff`
-of the present flow has run to the end since. Runs S8 and S9 were stopped,
-S9 after both partitions had passed sign-off, once trial builds of the tops
-on S6's partitions showed a routing violation in the base (run C12) and a
-setup miss in the narrowed top (run C14). The flow now has a fix for each
-(commits 76872d9 and 351473a), and with both the trial tops of run C18 pass
-sign-off's timing, routing and physical checks
-(`runs/s8-s9-command-outcome.rst`). The figures below are those of the RTL
-before the mend, from runs S6 (partitions) and S7 (tops), and each names
-its run.
+The design is **signed off**. One `make -j3 signoff SIGNOFF_FLAGS=--record`
+of commit 351473a from an empty build folder (run S10,
+`runs/s8-s10-command-outcome.rst`) gave `SIGNOFF PASS rme_part`, `SIGNOFF
+PASS rme_part_narrow` (27 checks passed at each), `SIGNOFF PASS rme_top`
+and `SIGNOFF PASS rme_top_narrow` (28 at each). Every own script passed on
+both revisions, each beside its fault twin, and the hand-off views were
+written. Every figure below is from S10.
 
 ## Targets and measured results
 
 | Target | Specification | Base | Narrowed |
 |---|---|---|---|
-| Setup at SS, after routing | slack at every corner | partition +13.2 ps (S6); top +9.2 ps (S7) | partition +21.5 ps (S6); top +10.6 ps (S7) |
-| Hold | slack at every corner | partition +12.7 ps (S6); top +9.1 ps at FF (S7) | partition +6.0 ps (S6); top +4.9 ps at FF (S7) |
+| Setup at SS, after routing | slack at every corner | partition +13.2 ps; top +16.4 ps | partition +21.5 ps; top +0.1 ps |
+| Hold | slack at every corner | partition +12.7 ps; top +8.5 ps at FF | partition +6.0 ps; top +7.9 ps at FF |
 | Lookup rate | at least 1.19 G/s | 1.1905 G/s (bench `test=workload`) | same RTL |
 | Key to result | at most 20 cycles, constant | 17 (bench) | same RTL |
-| Port skew (sign-off, 5% of the period) | 41.7 ps `clk`, 83.3 ps `cfg_clk` | 24.4 ps and 24.3 ps, pass (S7) | 24.8 ps and 20.9 ps, pass (S7) |
-| Flops of both levels within 30 ps at SS and FF | own script `make level-skew` | copies within 10.3 ps, `cfg_clk` bridge +18.3 ps at SS and -11.5 ps at FF, port registers within 24.4 ps, pass (S7) | copies within 7.0 ps, bridge +12.8 ps at SS and -4.2 ps at FF, port registers within 24.8 ps, pass (S7) |
-| Flat timing, both modes at SS and FF | own script `make flat-timing` | passes: FF hold +3.8 ps (func) and +2.8 ps (shift), SS setup +4.5 ps (S7) | passes: FF hold +4.9 ps, SS setup +10.6 ps (S7) |
-| Partition views against flat timing | own script `make view-agreement`, 8 ps | SS hold 6.07 ps, setup 2.32 ps, pass (S7) | SS hold 5.16 ps, setup 3.64 ps, pass (S7) |
-| Static IR drop | 1.0% partition, 2.0% top, 3% summed | partition 0.61%, 0.50% (S6); top 1.48% VDD, 1.96% VSS; sum 2.09%, 2.46% (S7) | partition 0.52%, 0.50% (S6); top 1.49%, 1.97%; sum 2.01%, 2.47% (S7) |
-| Top drop at the requirements' macro powers | estimate | 0.75% VDD, 0.73% VSS (S7, `make ir-estimate`) | 0.71% VDD, 0.79% VSS (S7) |
-| Slew (320 ps) | no miss | none, worst 273.6 ps at SS (S7; 324.7 ps in S6) | none, worst 295.7 ps at SS (S7) |
-| Clock slew at TT | at most 60 ps | partition 35.2 ps (S6); top 35.0 ps (S7; 66.2 ps in S6) | partition 39.2 ps (S6); top 33.1 ps (S7) |
-| DRC, LVS, routing | clean | clean (S6, S7) | clean (S6, S7) |
-| SLVT share | at most 35% | partition 11.7%, top 10.9% (S7) | partition 11.6%, top 11.2% (S7) |
+| Port skew (sign-off, 5% of the period) | 41.7 ps `clk`, 83.3 ps `cfg_clk` | 24.3 ps and 21.3 ps, pass | 25.2 ps and 24.5 ps, pass |
+| Flops of both levels within 30 ps at SS and FF | own script `make level-skew` | copies within 7.2 ps, `cfg_clk` bridge +16.6 ps at SS and -10.1 ps at FF, port registers within 24.3 ps, pass | copies within 7.2 ps, bridge +15.8 ps at SS and -3.3 ps at FF, port registers within 25.2 ps, pass |
+| Flat timing, both modes at SS and FF | own script `make flat-timing` | passes: FF hold +4.8 ps (func) and +5.1 ps (shift), SS setup +13.2 ps | passes: FF hold +7.9 ps, SS setup +0.1 ps |
+| Partition views against flat timing | own script `make view-agreement`, 8 ps | SS hold 4.53 ps, setup 3.68 ps, pass | SS hold 5.29 ps, setup 2.18 ps, pass |
+| Static IR drop | 1.0% partition, 2.0% top, 3% summed | partition 0.61%, 0.50%; top 1.49% VDD, 1.96% VSS; sum 2.09%, 2.46% | partition 0.52%, 0.50%; top 1.49%, 1.97%; sum 2.01%, 2.47% |
+| Top drop at the requirements' macro powers | estimate | 0.74% VDD, 0.77% VSS (`make ir-estimate`) | 0.69% VDD, 0.76% VSS |
+| Slew (320 ps) | no miss | none, worst 265.5 ps at SS | none, worst 277.7 ps at SS |
+| Clock slew at TT | at most 60 ps | partition 35.2 ps; top 42.4 ps | partition 39.2 ps; top 36.3 ps |
+| DRC, LVS, routing | clean | clean | clean |
+| SLVT share | at most 35% | partition 11.7%, top 9.0% | partition 11.6%, top 11.5% |
 | Outline | about 2.5 to 1; at most 66,929 um2 | 409.05 x 163.62 um | 380.376 x 163.62 um |
 | Channels | at most 12 um | 10.15 um (column to P0), 10.37 um | 10.15 um, 10.04 um |
-| Pins | narrowed keeps west, north, south pins and east order | | `make compare-pins` passes on S7: 269 in place, 33 in order |
-| Power, `test=workload` | | partition 30.9 mW, top 174.2 mW with four partitions (S7) | 30.9 mW, 174.0 mW (S7) |
+| Pins | narrowed keeps west, north, south pins and east order | | `make compare-pins` passes: 269 in place, 33 in order |
+| Power, `test=workload` | | partition 30.9 mW, top 174.0 mW with four partitions | 30.9 mW, 174.1 mW |
 
 `RULES` stays at 240. The placed partition has about 13,400 cells and the
 placed top about 12,300, so the design comes to about 66,000 placed cells,
@@ -58,31 +54,25 @@ the design is neither padded nor cut.
 Closed: specification, interface and integration notes for both revisions
 (`doc/`), the reference model (`model/`), the RTL (`rtl/`), the
 self-checking benches (`tb/`), constraints by level and mode
-(`constraints/`), and both levels' flows with our own floorplan, power
-grid, scan, clock, repair and post-route ECO hooks (`flow/`). Sign-off of
-all four levels and every own script passed on the RTL of 8573fd8
-(partitions in S6, tops in S7). On the present RTL, both partitions passed
-sign-off in S9, the trial tops of C18 passed sign-off's checks except the
-one that asks for partitions signed off on the same RTL (`levels`), and
-four-state passes.
+(`constraints/`), both levels' flows with our own floorplan, power grid,
+scan, clock, repair and post-route ECO hooks (`flow/`), and sign-off of all
+four levels of both revisions in run S10. On both revisions S10 also ran
+flat timing, level skew, the pin comparison, scan shift through every
+chain, scan paths, view agreement, the IR sum and estimate, the SLVT
+share, the floorplan checks of both levels and four-state, each beside its
+fault twin, and wrote the hand-off views (`make handoff`, into
+`build/handoff/base` and `build/handoff/narrow`).
 
-Open, with `signoff/pending` listing the narrowed top's setup miss of C14:
-
-* One `make signoff` of the present flow from a clean checkout. It is the
-  run that signs off the present RTL, with the own scripts and hand-off
-  views of both revisions, none of which ran on the trial tops.
-* The leaf step of commit 351473a leaves the narrowed top's drop counter
-  paths 0.1 ps over setup at SS in the ECO's reading (C18), with no margin.
-  The path is a 32-bit sum in one cycle whose launch leaf lies 48 ps after
-  the clock mean.
+Open: nothing stands in `signoff/pending`. The narrowed top meets setup at
+SS by 0.1 ps, on the event drop counter's 32-bit sum, which takes the whole
+cycle. It passes sign-off with nothing to spare.
 
 Noticed and left as it is:
 
-* The ECO log of both tops now ends with a setup reading at SS of about
+* The ECO log of both tops ends with a setup reading at SS of about
   -1.1 ns after its last step, where every step before it and sign-off
-  read the database as passing (C18; the narrowed top showed it in S6 and
-  S7 as well). The cause was not looked for.
-* Base flat hold at FF stood at +3.8 ps on its nearest path (S7). The
+  read the database as passing (S10). The cause was not looked for.
+* Base flat hold at FF stands at +4.8 ps on its nearest path (S10). The
   west port registers' clock comes over a long wire from the spine whose
   delay does not scale from SS to FF as the cells do, and the global route
   stage reads their setup at SS about 23 ps below the routed top (C7 to
@@ -132,9 +122,9 @@ of 41.7 and 83.3 ps pass), after five attempts listed in `signoff/pending`.
 `make signoff` had not been run as one command from a clean checkout at
 the release; runs S1 and S3 to S5 came after it (`runs/s1-make-signoff.rst`, `runs/s3-make-signoff.rst`).
 Run S5 (commit f83ddff) is the first to pass every level and every own
-script from one `make signoff`. The access engine's repair came after it,
-and the layouts of runs S6 and S7 follow that repair. No release has been
-made from S5, S6 or S7.
+script from one `make signoff`. Two RTL repairs came after it (the access
+engine, then the command outcome on a core reset), and run S10 signs off
+the second. No release has been made since 1.0.
 
 ## Tools
 
