@@ -84,9 +84,12 @@ Noticed and left as it is:
 * The top bench's abort cases (`+test=abort_window`) run with one seed,
   one target word a memory code (partition 3 for codes 0 to 3), a fixed gap
   of three edges between a bitmap write's slots, the scrubber off and a
-  reset pulse of three cycles. Their limits of "busy until R+8" and "no
-  abort shown before R" are the bench's own reading, since the interface
-  page gives no latency for the abort to show.
+  reset pulse of three cycles. Their `STATUS` check is looser than the
+  interface page, which has bit 0 fall at edge R. It fails a read only if
+  the read shows busy with its address handshake at R+8 or later, or
+  aborted with its handshake before R. The page gives no latency for
+  `IRQ_STATUS` bit 3, and the bench reads it once, after the core leaves
+  reset.
 
 ### Surviving mutants
 
